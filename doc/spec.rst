@@ -1,0 +1,235 @@
+Calicuta-TS specification
+=========================
+
+Calicuta-TS is the HDR video-surface sampler of the texture unit. It converts a
+bilinear quad of 10- or 12-bit YCbCr texels into one filtered FP16 RGBA pixel
+a cycle, at 1.0625 GHz (941 ps) on ASAP7. The ports, registers and number
+formats are given in the Calicuta-TS interface document. This document gives
+the structure, the partitions and their ports, the pipeline, the clocking, and
+the floorplan with its sizes.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``sampler``
+     - 1
+     - input register and quad distribution, weight delay line, output skid
+       buffer, advance control, register block, clock-domain crossing, reset
+       synchronizers, shadow matrix, coefficient staging and drain control
+   * - partition
+     - ``lane``
+     - ``u_lane0`` to ``u_lane3``
+     - unpack and range, 3x3 matrix with offsets, segment index, three
+       coefficient SRAMs, Horner evaluators, FP16 rounding, working matrix,
+       out-of-range flags
+   * - partition
+     - ``filter``
+     - ``u_filter``
+     - bilinear weights, four-term blend per channel, FP16 rounding, alpha
+
+Lane ``n`` converts texel ``n`` of the quad. The partitions are instantiated
+without parameter overrides, and one lane layout serves all four copies.
+
+Lane ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset, active low, sampled at the clock edge
+   * - ``advance``
+     - in
+     - 1
+     - pipeline advance, registered once more inside the lane
+   * - ``texel_valid``
+     - in
+     - 1
+     - a texel is presented
+   * - ``texel_data``
+     - in
+     - 48
+     - Y ``[15:0]``, Cb ``[31:16]``, Cr ``[47:32]`` containers
+   * - ``texel_format``
+     - in
+     - 4
+     - format code
+   * - ``result_data``
+     - out
+     - 48
+     - R ``[15:0]``, G ``[31:16]``, B ``[47:32]`` in FP16
+   * - ``config_valid``
+     - in
+     - 1
+     - a configuration command for this lane
+   * - ``config_command``
+     - in
+     - 2
+     - 0 matrix write, 1 coefficient write, 2 coefficient read, 3 status clear
+   * - ``config_address``
+     - in
+     - 7
+     - matrix register (0 to 8 for ``M``, 9 to 11 for ``O``) or SRAM word
+   * - ``config_select``
+     - in
+     - 2
+     - channel of a coefficient read (0 R', 1 G', 2 and 3 B')
+   * - ``config_data``
+     - in
+     - 64
+     - matrix value (bits 17:0 or 19:0), coefficient word, or status clear mask (bits 2:0)
+   * - ``config_read_data``
+     - out
+     - 64
+     - word of the last coefficient read
+   * - ``config_status``
+     - out
+     - 3
+     - sticky out-of-range flags of R', G' and B'
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and clock gate test enable
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs
+
+Every lane input is registered at the lane's pins, and every output comes
+from a register. The lane stalls exactly with its registered ``advance``. A
+configuration command is taken in the cycle after ``config_valid`` is seen at
+the pins and is independent of ``advance``. The top sends a coefficient
+command only when no texel is in the lane. ``config_read_data`` holds the word
+from the fourth edge after the edge at which ``config_valid`` is presented
+until the next coefficient read. A status flag that is set and cleared at the
+same edge stays set. The lane's reset clears its pipeline valid bits, its
+working matrix (to the BT.2020 values of the register map) and its flags.
+
+Filter ports
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``advance``
+     - in
+     - 1
+     - as for the lane
+   * - ``linear0_data`` to ``linear3_data``
+     - in
+     - 48
+     - lane results of texels 0 to 3, R ``[15:0]``, G ``[31:16]``, B ``[47:32]``
+   * - ``weight_valid``
+     - in
+     - 1
+     - a quad's results and weights are presented
+   * - ``weight_u``, ``weight_v``
+     - in
+     - 8
+     - ``frac_u`` and ``frac_v`` of that quad
+   * - ``tag_data``
+     - in
+     - 8
+     - tag of that quad
+   * - ``pixel_valid``
+     - out
+     - 1
+     - a pixel is presented
+   * - ``pixel_data``
+     - out
+     - 72
+     - pixel in the ``pix_data`` layout
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     -
+     - 1, 4, 4
+     - as for the lane
+
+The filter registers its inputs at its pins, stalls with its registered
+``advance``, and presents a pixel 8 edges after its inputs.
+
+Pipeline
+--------
+
+Latency is counted in edges. The top input register loads at the edge that
+takes a quad and adds none. Every later register adds one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Edges
+     - Stages
+   * - lane
+     - 14
+     - input register; unpack and range; matrix products (2); matrix sum and
+       offset into the full-width result register; segment index and SRAM
+       address; SRAM read into the capture register; ``c2*dx + c1`` (2);
+       ``t*dx + c0`` (2); normalize; round; output register
+   * - convergence
+     - 0
+     - lane results go straight to the filter's input register
+   * - filter
+     - 8
+     - input register; weights and exponent compare; mantissa products;
+       alignment; four-term add; normalize; round; output register
+   * - top output
+     - 1
+     - skid buffer output register
+   * - total
+     - 23
+     - limit 31
+
+``LANE_LATENCY`` in the package sets the weight delay line, so that a stage
+added to the lane moves both.
+
+Flow control
+------------
+
+The datapath runs in lockstep under one ``advance`` enable. The top computes
+``advance`` from the free space of the six-entry skid buffer, registers it,
+and every consumer registers it once more: the top input register, the weight
+delay line, each lane and the filter. All pipeline registers therefore stall
+at the same edge. Each stage's registers are clock-gated by ``advance`` and
+the stage's valid bit through the ``clock_gate`` wrapper, and each SRAM's
+clock by the read or configuration enable. An SRAM that sees no edge keeps
+its output, so the texel that waits in the next stage keeps its coefficients.
+
+Configuration crossing
+----------------------
+
+A register request crosses from ``cfg_clk`` to ``clk`` as a four-phase level
+handshake through two-stage synchronizers, with address, direction and data
+held stable by the register block until the acknowledge returns. The core
+copies them at the synchronized rise of the request, watches the request in
+every cycle of the action, abandons the action if the request falls before
+the action is issued, and raises the acknowledge only while the request is
+high. The register block raises a new request only while its synchronized
+acknowledge is low. Read data waits in a ``clk``-domain holding register,
+which no reset clears, and is loaded into the ``cfg_clk`` read data register
+when the synchronized acknowledge rises.

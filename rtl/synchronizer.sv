@@ -1,0 +1,21 @@
+// Two-stage synchronizer
+
+module synchronizer #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= in;
+    stage2 <= stage1;
+  end
+
+  assign out = stage2;
+
+endmodule
