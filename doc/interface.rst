@@ -381,8 +381,11 @@ request in the cycle after you lower ``reg_req``. The block does not answer a
 request that falls before its acknowledge, and answers every request that is
 held exactly once.
 
-An access takes between 8 and 12 ``cfg_clk`` cycles from the raised request
-to ``reg_ack``, plus the drain time for a commit or a coefficient access.
+A register read or write that needs no drain takes 4 ``cfg_clk`` cycles: a
+request raised in cycle c gets ``reg_ack`` in cycle c+4. A commit, a
+coefficient access and a STATUS clear take a few cycles more, plus the drain
+time. A request that you drop before its acknowledge is not answered, but its
+action may already have been applied.
 
 Register map
 ~~~~~~~~~~~~
@@ -473,8 +476,8 @@ and do not stop traffic. The lanes convert every texel with the working copy,
 which only a commit changes.
 
 A commit, a coefficient write and a coefficient read each drain the datapath
-first. From the cycle in which the core sees the request, ``tex_ready`` is
-low. The core waits until no quad remains in the input register or in any
+first. ``tex_ready`` falls at the third ``clk`` edge after the synchronized
+request rises in the core, and stays low until the action is complete. The core waits until no quad remains in the input register or in any
 lane, performs the action, and releases ``tex_ready``. Quads taken before the
 drain are converted entirely with the old matrix or table, and quads taken
 after it entirely with the new one, so no pixel ever mixes the two. While
@@ -533,7 +536,8 @@ pixel is delivered for it. ``pix_valid`` is low from the third edge after
 ``reg_ack`` is low from the second rising edge of ``cfg_clk`` after
 ``cfg_rst_n`` falls until the request that follows the reset has been served.
 A request held through a configuration reset is served once after the reset
-ends. If ``cfg_rst_n`` falls while an action waits on the drain, the core
+ends, with ``reg_ack`` after the sixth ``cfg_clk`` edge after ``cfg_rst_n``
+rises. If ``cfg_rst_n`` falls while an action waits on the drain, the core
 abandons the action. An action that had already been applied stays applied,
 and its acknowledge is dropped.
 

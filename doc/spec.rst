@@ -233,3 +233,72 @@ high. The register block raises a new request only while its synchronized
 acknowledge is low. Read data waits in a ``clk``-domain holding register,
 which no reset clears, and is loaded into the ``cfg_clk`` read data register
 when the synchronized acknowledge rises.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``, north edge
+     - 941 ps
+     - 10 ns
+   * - ``cfg_clk``
+     - ``cfg_clk``, west edge
+     - 5 ns, asynchronous to ``clk``
+     - 10 ns, asynchronous to ``clk``
+
+The SDC clock names are the port names in both modes. Setup uncertainty is
+28 ps and hold uncertainty 8 ps on every clock in every mode. Timing uses the
+SS corner at 0.63 V and 100 C for setup and the FF corner for hold, with 5%
+early and late derates on cells and nets, and 10% on the SRAMs, whose Liberty
+view is typical only. Figures that rest on the SRAM view are estimates.
+
+The only paths between the clocks are the register crossing. The request,
+the acknowledge and the reset synchronizers are two-stage synchronizers. The
+held address, data and direction, and the read holding register, are
+qualified by the synchronized request or acknowledge. Each of these paths is
+bounded by a maximum delay of one ``clk`` period, so that the held data
+settles before the synchronizer that qualifies it can change.
+
+Test
+----
+
+``scan_en`` shifts every chain, and ``test_mode`` makes each reset follow its
+pin. Every flip-flop is a scan flip-flop, the reset synchronizers included.
+The ASAP7 scan flip-flop has only an inverting output, so every chain inverts
+at each stage. Chains never mix clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Ports
+   * - 4 in each lane
+     - ``lane``
+     - ``clk``
+     - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]`` for lane n
+   * - 4
+     - ``filter``
+     - ``clk``
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+   * - 2
+     - ``sampler``
+     - ``clk``
+     - ``scan_in[21:20]``, ``scan_out[21:20]``
+   * - 1
+     - ``sampler``
+     - ``cfg_clk``
+     - ``scan_in[22]``, ``scan_out[22]``
+
+Clock gates are ICG cells whose test enable is ``scan_en``, so every gated
+register shifts. The chains are stitched by location after the first global
+placement of each level, and no chain ends on the first stage of a
+synchronizer.
