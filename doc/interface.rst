@@ -238,8 +238,9 @@ component is then expanded to a signed value ``n`` with 16 fraction bits
      - ``c12 - 2048``
      - 65552
 
-``n = (d * K + 2048) >>> 12``. The factors are ``round(2^28 / 3504)``,
-``round(2^28 / 3584)`` and ``round(2^28 / 4095)``.
+``n = (d * K + 2048) >>> 12``. The factors lie within one unit of
+``2^28 / 3504``, ``2^28 / 3584`` and ``2^28 / 4095``, and the table above
+defines them.
 
 Matrix and offsets
 ~~~~~~~~~~~~~~~~~~
