@@ -21,4 +21,4 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 # Detailed placement after global placement, 0 or 1
-PLACE_DETAIL ?= 0
+PLACE_DETAIL ?= 1

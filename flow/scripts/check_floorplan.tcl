@@ -170,7 +170,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[string match "SDF*" $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop [$inst getName]]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]
