@@ -42,6 +42,7 @@
       "+test=stalls +seed=2",
       "+test=matrix",
       "+test=wrap",
+      "+test=channels",
       "+test=config",
       "+test=reset +seed=1",
       "+test=reset +seed=2"
