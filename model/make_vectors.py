@@ -1,6 +1,7 @@
 # Test vector generator
 
 import os
+import re
 import sys
 
 import numpy as np
@@ -34,6 +35,18 @@ BT2020_BLUE = 0.0593
 BT709_RED = 0.2126
 BT709_BLUE = 0.0722
 MATRIX_B_OFFSETS = (131, -66, 98)
+
+# Exact vectors
+PACKAGE_PATH = os.path.normpath(os.path.join(coefficient_table.MODEL_DIRECTORY, "..", "rtl", "sampler_pkg.sv"))
+SWEEP_FORMATS = (0, model.FORMAT_FULL_RANGE, model.FORMAT_TWELVE_BIT,
+                 model.FORMAT_TWELVE_BIT | model.FORMAT_FULL_RANGE)
+CHROMA_STEPS = (0, -1, 1, -2, 2, -3, 3)
+GREY_SPREAD = 8
+CHANNEL_SETS = ((0,), (1,), (2,), (0, 1, 2))
+CHANNEL_SET_NAMES = ("R'", "G'", "B'", "all")
+TIES_PER_CURVE = 8
+SUBNORMAL_TIES_PER_CURVE = 2
+MAX_LINES = 4096
 
 
 def code_width(format_code):
@@ -221,6 +234,257 @@ def wrap_sets(rng):
     return lane_cases, join_quads(quad_groups)
 
 
+# Evaluator width of the RTL
+
+def read_evaluator_width(path=PACKAGE_PATH):
+    """Return EVALUATOR_WIDTH from the package, or stop if it cannot be read."""
+    with open(path) as handle:
+        text = handle.read()
+    found = re.findall(r"^\s*localparam\s+int\s+EVALUATOR_WIDTH\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError(f"{path}: expected one 'localparam int EVALUATOR_WIDTH = N;' line, found {len(found)}")
+    width = int(found[0])
+    if not 18 <= width <= 21:
+        raise ValueError(f"{path}: EVALUATOR_WIDTH = {width} lies outside 18 to 21")
+    return width
+
+
+# Segment sweep
+
+def format_name(format_code):
+    width = 12 if format_code & model.FORMAT_TWELVE_BIT else 10
+    return f"{width}-bit {'full' if format_code & model.FORMAT_FULL_RANGE else 'narrow'}"
+
+
+def expanded_components(format_code):
+    """Return every code of the format and its expanded Y and chroma values."""
+    width = 12 if format_code & model.FORMAT_TWELVE_BIT else 10
+    codes = np.arange(1 << width, dtype=np.int64)
+    code12 = model.widen_code(codes, format_code)
+    return codes, model.expand_component(code12, 0, format_code), model.expand_component(code12, 1, format_code)
+
+
+def channel_reach(format_code, channel):
+    """Map every X in 0 to 1 that a channel reaches to a packed Y, Cb, Cr code triple, or -1.
+
+    Each pass sweeps Y and one chroma code with the other chroma code held
+    near neutral. Passes stop once every X is reached."""
+    codes, luma, chroma = expanded_components(format_code)
+    middle = len(codes) // 2
+    row = model.BT2020_MATRIX[3 * channel:3 * channel + 3]
+    table = np.full(model.RESULT_ONE, -1, dtype=np.int64)
+    for step in CHROMA_STEPS:
+        for varied in (2, 1):
+            if row[varied] == 0 or (row[3 - varied] == 0 and step != 0) or (table >= 0).all():
+                continue
+            held = middle + step
+            fixed_part = row[3 - varied] * chroma[held]
+            for y in codes:
+                total = row[0] * luma[y] + fixed_part + row[varied] * chroma
+                result = (total + 512) >> 10
+                if varied == 2:
+                    texel = y | (held << 16) | (codes << 32)
+                else:
+                    texel = y | (codes << 16) | (held << 32)
+                inside = (result >= 0) & (result < model.RESULT_ONE)
+                result, first = np.unique(result[inside], return_index=True)
+                texel = texel[inside][first]
+                empty = table[result] < 0
+                table[result[empty]] = texel[empty]
+    return table
+
+
+def grey_candidates(format_code):
+    """Return code triples near neutral chroma whose R', G' and B' share one segment."""
+    codes, luma, chroma = expanded_components(format_code)
+    middle = len(codes) // 2
+    offsets = np.arange(middle - GREY_SPREAD, middle + GREY_SPREAD + 1)
+    y, cb, cr = [axis.ravel() for axis in np.meshgrid(codes, offsets, offsets, indexing="ij")]
+    results = np.stack(model.matrix_results([luma[y], chroma[cb], chroma[cr]]))
+    inside = ((results >= 0) & (results < model.RESULT_ONE)).all(axis=0)
+    segments = np.stack([model.segment_index(result)[0] for result in results])
+    shared = inside & (segments[0] == segments[1]) & (segments[1] == segments[2])
+    texels = y | (cb << 16) | (cr << 32)
+    return texels[shared], results[:, shared], segments[0, shared]
+
+
+def position_targets(segment):
+    start, count = model.segment_codes(segment)
+    return (start, start + count // 2, start + count - 1)
+
+
+def nearest_single(reach, segment, target):
+    """Return the X nearest to target that the reach table holds inside the segment, or None."""
+    start, count = model.segment_codes(segment)
+    found = np.flatnonzero(reach[start:start + count] >= 0) + start
+    if len(found) == 0:
+        return None
+    return int(found[np.argmin(np.abs(found - target))])
+
+
+def sweep_candidate(reaches, greys, channels, segment, target, index):
+    """Return (distance, format index, code triple) of the code closest to the target in one format, or None."""
+    if len(channels) == 1:
+        x = nearest_single(reaches[index][channels[0]], segment, target)
+        if x is None:
+            return None
+        return abs(x - target), index, int(reaches[index][channels[0]][x])
+    texels, results, segments = greys[index]
+    inside = np.flatnonzero(segments == segment)
+    if len(inside) == 0:
+        return None
+    spread = np.abs(results[:, inside] - target).max(axis=0)
+    return int(spread.min()), index, int(texels[inside[np.argmin(spread)]])
+
+
+def choose_texels(reaches, greys, channels, segment, target, first):
+    """Pick a texel from the first format, counting from index first, that reaches the segment.
+
+    A single channel that misses the target X there gets a second texel from
+    the format that comes closest. Both code widths then reach every segment,
+    and every target X is hit where any format reaches it."""
+    order = [(first + turn) % len(SWEEP_FORMATS) for turn in range(len(SWEEP_FORMATS))]
+    found = [candidate for candidate in (sweep_candidate(reaches, greys, channels, segment, target, index)
+                                         for index in order) if candidate is not None]
+    if not found:
+        return []
+    chosen = [found[0]]
+    closest = min(found, key=lambda candidate: candidate[0])
+    if len(channels) == 1 and closest[0] < found[0][0]:
+        chosen.append(closest)
+    return [(texel, index) for _, index, texel in chosen]
+
+
+def sweep_reach():
+    reaches = []
+    greys = []
+    for format_code in SWEEP_FORMATS:
+        print(f"Searching the segments reached in {format_name(format_code)} range")
+        reaches.append([channel_reach(format_code, channel) for channel in range(3)])
+        greys.append(grey_candidates(format_code))
+    return reaches, greys
+
+
+def reach_report(reaches, greys):
+    """Print, for each sweep format and channel set, the segments that no code reaches."""
+    segment_of_x, _ = model.segment_index(np.arange(model.RESULT_ONE, dtype=np.int64))
+    for index, format_code in enumerate(SWEEP_FORMATS):
+        for name, channels in zip(CHANNEL_SET_NAMES, CHANNEL_SETS):
+            if len(channels) == 1:
+                reached = np.unique(segment_of_x[reaches[index][channels[0]] >= 0])
+            else:
+                reached = np.unique(greys[index][2])
+            missing = sorted(set(range(coefficient_table.SEGMENTS)) - set(int(k) for k in reached))
+            print(f"  {format_name(format_code)} {name}: {len(reached)} segments reached, "
+                  f"missing {missing if missing else 'none'}")
+
+
+def sweep_cases(reaches, greys):
+    """Return (code triple, sweep format, curve) for every curve, segment, channel set and position."""
+    cases = []
+    for curve in range(2):
+        for segment in range(coefficient_table.SEGMENTS):
+            for set_index, channels in enumerate(CHANNEL_SETS):
+                for position, target in enumerate(position_targets(segment)):
+                    first = (segment + set_index + position + curve) % len(SWEEP_FORMATS)
+                    for texel, index in choose_texels(reaches, greys, channels, segment, target, first):
+                        cases.append((texel, index, curve))
+    return cases
+
+
+def rounding_cases(reaches, table, width):
+    """Return (code triple, sweep format, curve) for X whose exact results are FP16 ties or subnormals."""
+    x = np.arange(model.RESULT_ONE, dtype=np.int64)
+    segment, dx = model.segment_index(x)
+    words = coefficient_table.table_array(table)
+    twelve_bit = [index for index, code in enumerate(SWEEP_FORMATS) if code & model.FORMAT_TWELVE_BIT]
+    cases = []
+    for curve in range(2):
+        word = words[model.word_address(curve, segment)]
+        yw, scale = model.evaluator_fixed(word, dx, width)
+        codes = model.evaluator_rtl(word, dx, width)
+        tie = model.fp16_tie(yw, -(width + scale))
+        subnormal = (codes > 0) & (codes < 0x400)
+        chosen = []
+
+        # Spread the ties over X, half rounding down to even and half rounding up
+        for rounds_up in (False, True):
+            found = np.flatnonzero(tie & ~subnormal & (((codes & 1) == 1) == rounds_up))
+            picks = np.linspace(0, len(found) - 1, TIES_PER_CURVE // 2).round().astype(int) if len(found) else []
+            chosen.extend(int(found[k]) for k in np.unique(picks))
+        found = np.flatnonzero(tie & subnormal)
+        chosen.extend(int(k) for k in found[:SUBNORMAL_TIES_PER_CURVE])
+
+        # Add the smallest and largest subnormal results and the first normal one above them
+        found = np.flatnonzero(subnormal)
+        if len(found):
+            normal = np.flatnonzero((codes >= 0x400) & (x > found[0]))
+            chosen.extend([int(found[np.argmin(codes[found])]), int(found[np.argmax(codes[found])])])
+            if len(normal):
+                chosen.append(int(normal[0]))
+        print(f"  {coefficient_table.CURVE_NAMES[curve]}: {int(tie.sum())} ties, "
+              f"{int((tie & subnormal).sum())} of them subnormal, {int(subnormal.sum())} subnormal results")
+
+        # Reach each X from a 12-bit format, rotating through the channels
+        for number, target in enumerate(chosen):
+            index = twelve_bit[number % len(twelve_bit)]
+            for turn in range(3):
+                texel = int(reaches[index][(number + turn) % 3][target])
+                if texel >= 0:
+                    cases.append((texel, index, curve))
+                    break
+    return cases
+
+
+def sweep_lane_cases(rng, cases):
+    """Place the sweep code triples into texels with random unused bits and placement."""
+    texels = []
+    formats = []
+    for codes, index, curve in cases:
+        format_code = SWEEP_FORMATS[index] | curve * model.FORMAT_HLG | int(rng.integers(0, 2)) * model.FORMAT_HIGH_BITS
+        texels.append(texel_with_filler(rng, texel_codes(codes), format_code))
+        formats.append(format_code)
+    return np.array(texels, dtype=np.int64), np.array(formats, dtype=np.int64)
+
+
+def sweep_quads(rng, cases):
+    """Build quads from the sweep code triples of one format and curve, each triple once in every position."""
+    groups = []
+    for index in range(len(SWEEP_FORMATS)):
+        for curve in range(2):
+            found = [codes for codes, case_index, case_curve in cases if (case_index, case_curve) == (index, curve)]
+            count = len(found)
+            formats = []
+            texels = []
+            for start in range(count):
+                format_code = (SWEEP_FORMATS[index] | curve * model.FORMAT_HLG
+                               | int(rng.integers(0, 2)) * model.FORMAT_HIGH_BITS)
+                formats.append(format_code)
+                texels.append([texel_with_filler(rng, texel_codes(found[(start + n) % count]), format_code)
+                               for n in range(4)])
+            if count:
+                groups.append(quad_group(rng, texels, formats))
+    return join_quads(groups)
+
+
+def count_differences(exact, double):
+    """Count the FP16 channels of exact that differ from double by more than 0 and more than 1 ULP."""
+    over = [0, 0]
+    total = 0
+    for first, second in zip(exact, double):
+        for channel in range(3):
+            difference = abs(((int(first) >> (16 * channel)) & 0xFFFF) - ((int(second) >> (16 * channel)) & 0xFFFF))
+            over[0] += difference > 0
+            over[1] += difference > 1
+            total += 1
+    return over[0], over[1], total
+
+
+def report_differences(name, exact, double):
+    over_zero, over_one, total = count_differences(exact, double)
+    print(f"{name}: {over_zero} of {total} channels differ from the double model, {over_one} by more than 1 ULP")
+
+
 # Filter inputs
 
 def largest_lane_codes(table):
@@ -270,15 +534,17 @@ def filter_cases(rng, table):
 # File writers
 
 def write_lines(directory, name, lines):
+    if len(lines) > MAX_LINES:
+        raise ValueError(f"{name} would hold {len(lines)} lines, more than {MAX_LINES}")
     path = os.path.join(directory, name)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"Wrote {path} ({len(lines)} lines)")
 
 
-def quad_lines(quads, table, matrix, offsets):
+def quad_lines(quads, table, matrix, offsets, width=None):
     pixels, flags = model.sampler_pixels(quads["texels"], quads["frac_u"], quads["frac_v"],
-                                         quads["tag"], quads["format"], table, matrix, offsets)
+                                         quads["tag"], quads["format"], table, matrix, offsets, width)
     lines = []
     for index, pixel in enumerate(pixels):
         quad = model.pack_quad([quads["texels"][n][index] for n in range(4)], quads["frac_u"][index],
@@ -287,8 +553,8 @@ def quad_lines(quads, table, matrix, offsets):
     return lines
 
 
-def lane_lines(texels, formats, table, matrix, offsets):
-    results, flags = model.lane_result(texels, formats, table, matrix, offsets)
+def lane_lines(texels, formats, table, matrix, offsets, width=None):
+    results, flags = model.lane_result(texels, formats, table, matrix, offsets, width)
     return [f"{int(texel):012X} {int(format_code):X} {int(result):012X} {int(flag):X}"
             for texel, format_code, result, flag in zip(texels, formats, results, flags)]
 
@@ -346,6 +612,27 @@ def main(directory=coefficient_table.CASES_DIRECTORY):
     print("Generating filter inputs")
     write_lines(directory, "filter_random.hex", filter_lines(*filter_cases(rng, table)))
 
+    width = read_evaluator_width()
+    print(f"Generating exact vectors for EVALUATOR_WIDTH = {width}")
+    reaches, greys = sweep_reach()
+    reach_report(reaches, greys)
+    cases = sweep_cases(reaches, greys)
+    print("Searching ties and subnormal results")
+    cases += rounding_cases(reaches, table, width)
+    sweep_texels, sweep_formats = sweep_lane_cases(rng, cases)
+    exact_texels = np.concatenate([texels, wrap_texels, sweep_texels])
+    exact_formats = np.concatenate([formats, wrap_formats, sweep_formats])
+    write_lines(directory, "lane_exact.hex", lane_lines(exact_texels, exact_formats, table, *default, width))
+    exact_quads = join_quads([quads, wrap_quads, sweep_quads(rng, cases)])
+    write_lines(directory, "sampler_exact.hex", quad_lines(exact_quads, table, *default, width))
+
+    # Compare the exact results with the double-precision model
+    exact, _ = model.lane_result(exact_texels, exact_formats, table, *default, width)
+    double, _ = model.lane_result(exact_texels, exact_formats, table, *default)
+    report_differences("lane_exact.hex", exact, double)
+    fields = (exact_quads["texels"], exact_quads["frac_u"], exact_quads["frac_v"], exact_quads["tag"],
+              exact_quads["format"], table, *default)
+    report_differences("sampler_exact.hex", model.sampler_pixels(*fields, width)[0], model.sampler_pixels(*fields)[0])
 
 if __name__ == "__main__":
     main(sys.argv[1] if len(sys.argv) > 1 else coefficient_table.CASES_DIRECTORY)

@@ -235,14 +235,35 @@ def round_fp16_integer(mantissa, exponent):
     return min(code, 0x7C00)
 
 
-# RTL evaluator, bit accurate for a given width
+# RTL evaluator, bit exact for a given width
 
-def evaluator_rtl(word, dx, width):
+def evaluator_fixed(word, dx, width):
+    """Return yw in units of 2^-width and the scale s of the Horner evaluation."""
     scale, c0, c1, c2 = decode_word(word)
     dxw = np.asarray(dx, dtype=np.int64) << (width - DX_WIDTH)
-    t = (c1 << (width - 18)) + ((c2 * dxw) >> 14)
-    yw = (c0 >> (21 - width)) + ((t * dxw) >> width)
+    t = (c1 << (width - C1_FRACTION)) + ((c2 * dxw) >> C2_FRACTION)
+    yw = (c0 >> (C0_FRACTION - width)) + ((t * dxw) >> width)
+    return yw, scale
+
+
+def evaluator_rtl(word, dx, width):
+    """Return the FP16 code of yw * 2^-(width + s), the lane result the RTL must give.
+
+    The conversion of yw to double and the scaling are exact, so the only
+    rounding is the one to FP16."""
+    yw, scale = evaluator_fixed(word, dx, width)
     return to_fp16(np.ldexp(yw.astype(np.float64), -(width + scale)))
+
+
+def fp16_tie(mantissa, exponent):
+    """Tell which positive mantissa * 2^exponent lie exactly halfway between two FP16 codes."""
+    mantissa = np.asarray(mantissa, dtype=np.int64)
+    _, bits = np.frexp(np.maximum(mantissa, 1).astype(np.float64))
+    quantum = np.maximum(bits - 1 + exponent - 10, -24)
+    shift = np.clip(quantum - exponent, 0, 62)
+    half = np.where(shift > 0, np.left_shift(1, np.maximum(shift - 1, 0)), 0)
+    remainder = mantissa & (np.left_shift(1, shift) - 1)
+    return (mantissa > 0) & (shift > 0) & (remainder == half)
 
 
 # Exact transfer curves
@@ -266,8 +287,11 @@ def exact_curve(curve, x):
 
 # Conversion lane
 
-def lane_channels(texel, format_code, table, matrix=BT2020_MATRIX, offsets=ZERO_OFFSETS):
-    """Return the three FP16 codes, the three out-of-range flags and the results r."""
+def lane_channels(texel, format_code, table, matrix=BT2020_MATRIX, offsets=ZERO_OFFSETS, width=None):
+    """Return the three FP16 codes, the three out-of-range flags and the results r.
+
+    Without a width the curve is evaluated in double precision, with one it is
+    evaluated as the RTL evaluator of that width does."""
     table = np.asarray(table, dtype=np.uint64)
     format_code = np.asarray(format_code, dtype=np.int64)
     curve = (format_code >> 3) & 1
@@ -276,18 +300,27 @@ def lane_channels(texel, format_code, table, matrix=BT2020_MATRIX, offsets=ZERO_
     flags = []
     for result in results:
         segment, dx = segment_index(wrap_result(result))
-        codes.append(to_fp16(curve_value(table[word_address(curve, segment)], dx)))
+        word = table[word_address(curve, segment)]
+        if width is None:
+            codes.append(to_fp16(curve_value(word, dx)))
+        else:
+            codes.append(evaluator_rtl(word, dx, width))
         flags.append(out_of_range(result))
     return codes, flags, results
 
 
-def lane_result(texel, format_code, table, matrix=BT2020_MATRIX, offsets=ZERO_OFFSETS):
+def lane_result(texel, format_code, table, matrix=BT2020_MATRIX, offsets=ZERO_OFFSETS, width=None):
     """Return result_data (R, G, B FP16) and the 3-bit flags of one or more texels."""
-    codes, flags, _ = lane_channels(texel, format_code, table, matrix, offsets)
+    codes, flags, _ = lane_channels(texel, format_code, table, matrix, offsets, width)
     result = codes[0] | (codes[1] << 16) | (codes[2] << 32)
     flag_bits = [flag.astype(np.int64) for flag in flags]
     flag_bits = flag_bits[0] | (flag_bits[1] << 1) | (flag_bits[2] << 2)
     return result, flag_bits
+
+
+def lane_result_exact(texel, format_code, table, width, matrix=BT2020_MATRIX, offsets=ZERO_OFFSETS):
+    """Return result_data and flags exactly as a lane with EVALUATOR_WIDTH = width gives them."""
+    return lane_result(texel, format_code, table, matrix, offsets, width)
 
 
 # Bilinear filter
@@ -299,8 +332,10 @@ def bilinear_weights(frac_u, frac_v):
 
 
 def blend_channel(lane_codes, frac_u, frac_v):
-    """Blend four FP16 codes. The double sum is exact: every term is a multiple
-    of 2^-24 below 2^19."""
+    """Blend four FP16 codes and round once.
+
+    The double sum is the exact sum, because every term is a multiple of
+    2^-24 below 2^19, so this is the exact filter result."""
     weights = bilinear_weights(frac_u, frac_v)
     total = 0.0
     for weight, code in zip(weights, lane_codes):
@@ -340,17 +375,24 @@ def unpack_quad(quad):
 
 
 def sampler_pixels(texels, frac_u, frac_v, tag, format_code, table,
-                   matrix=BT2020_MATRIX, offsets=ZERO_OFFSETS):
+                   matrix=BT2020_MATRIX, offsets=ZERO_OFFSETS, width=None):
     """Return pix_data and the 12 flags for quads given as field arrays.
 
-    texels is a list of four arrays, one per texel position."""
+    texels is a list of four arrays, one per texel position. Without a width
+    the lane results come from the double-precision curves, with one they are
+    the exact RTL lane results."""
     lane_results = []
     flags = 0
     for n in range(4):
-        result, lane_flags = lane_result(texels[n], format_code, table, matrix, offsets)
+        result, lane_flags = lane_result(texels[n], format_code, table, matrix, offsets, width)
         lane_results.append(result)
         flags = flags | (lane_flags << (3 * n))
     rgb = blend(lane_results, frac_u, frac_v)
     pixels = [pixel_word(value, t) for value, t in zip(np.atleast_1d(rgb), np.atleast_1d(tag))]
     return pixels, flags
 
+
+def sampler_pixels_exact(texels, frac_u, frac_v, tag, format_code, table, width,
+                         matrix=BT2020_MATRIX, offsets=ZERO_OFFSETS):
+    """Return pix_data and flags exactly as the sampler with EVALUATOR_WIDTH = width gives them."""
+    return sampler_pixels(texels, frac_u, frac_v, tag, format_code, table, matrix, offsets, width)

@@ -19,8 +19,9 @@ BT2020_BLUE = 0.0593
 
 GENERATED_FILES = ("coefficient_table.hex", "coefficient_table.txt", "evaluator_width.txt",
                    "matrix_b.hex", "sampler_random.hex", "sampler_matrix_b.hex",
-                   "sampler_formats.hex", "sampler_wrap.hex", "lane_random.hex",
-                   "lane_matrix_b.hex", "lane_wrap.hex", "filter_random.hex")
+                   "sampler_formats.hex", "sampler_wrap.hex", "sampler_exact.hex",
+                   "lane_random.hex", "lane_matrix_b.hex", "lane_wrap.hex", "lane_exact.hex",
+                   "filter_random.hex")
 
 
 def test_expansion_factors():
@@ -166,6 +167,164 @@ def test_packing():
     fields = (0xC << 216) | (0x33 << 208) | (0x22 << 200) | (0x11 << 192)
     assert quad == fields | (4 << 144) | (3 << 96) | (2 << 48) | 1
     assert model.unpack_quad(quad) == ([1, 2, 3, 4], 0x11, 0x22, 0x33, 0xC)
+
+
+def test_package_width():
+    width = make_vectors.read_evaluator_width()
+    assert 18 <= width <= 21
+
+    # Reject a package without the line, with two, with a commented one or out of range
+    bad_packages = ["package sampler_pkg;\nendpackage\n",
+                    "  localparam int EVALUATOR_WIDTH = 20;\n  localparam int EVALUATOR_WIDTH = 21;\n",
+                    "  // localparam int EVALUATOR_WIDTH = 20;\n",
+                    "  localparam int EVALUATOR_WIDTH = 17;\n"]
+    with tempfile.TemporaryDirectory() as directory:
+        path = os.path.join(directory, "sampler_pkg.sv")
+        for text in bad_packages:
+            with open(path, "w") as handle:
+                handle.write(text)
+            try:
+                make_vectors.read_evaluator_width(path)
+            except ValueError as error:
+                print(f"  rejected as expected: {error}")
+            else:
+                raise AssertionError(f"accepted {text!r}")
+        with open(path, "w") as handle:
+            handle.write("package sampler_pkg;\n  localparam int EVALUATOR_WIDTH = 19;\nendpackage\n")
+        assert make_vectors.read_evaluator_width(path) == 19
+
+
+def test_evaluator_exact():
+    # c0 = 0.5 + 2^-12 lies halfway between 0x3800 and 0x3801, and c1 * dx adds only 2^-35
+    word = np.uint64(model.encode_word(0, (1 << 20) + (1 << 9), 1, 0))
+    assert int(model.to_fp16(model.curve_value(word, 1))) == 0x3801
+    for width in range(18, 22):
+        assert int(model.evaluator_fixed(word, 1, width)[0]) == ((1 << 20) + (1 << 9)) >> (21 - width)
+        assert int(model.evaluator_rtl(word, 1, width)) == 0x3800
+
+    # Floor a negative product, c2 * dxw = -16 gives -1 and t * dxw = -16 gives -1 at W = 21
+    word = np.uint64(model.encode_word(0, (1 << 20) + (1 << 9) + 1, 0, -1))
+    assert int(model.evaluator_fixed(word, 1, 21)[0]) == (1 << 20) + (1 << 9)
+    assert int(model.evaluator_rtl(word, 1, 21)) == 0x3800
+    assert int(model.to_fp16(model.curve_value(word, 1))) == 0x3801
+
+    # Scale 14 gives subnormals, 2^-15 and the ties 512.5 and 513.5 units of 2^-24
+    for c0, code in (((1 << 20), 0x0200), ((1 << 20) + (1 << 10), 0x0200), ((1 << 20) + (3 << 10), 0x0202)):
+        assert int(model.evaluator_rtl(np.uint64(model.encode_word(14, c0, 0, 0)), 5, 21)) == code
+
+    # Flush a negative and a zero yw to +0
+    word = np.uint64(model.encode_word(0, 1, -(1 << 19), 0))
+    assert int(model.evaluator_fixed(word, 1 << 16, 21)[0]) == 1 - (1 << 21)
+    assert int(model.evaluator_rtl(word, 1 << 16, 21)) == 0
+    assert int(model.evaluator_rtl(np.uint64(model.encode_word(3, 0, 0, 0)), 0, 21)) == 0
+
+    # Round every 97th X of both curves with integer arithmetic
+    width = make_vectors.read_evaluator_width()
+    table = coefficient_table.table_array(coefficient_table.read_table())
+    x = np.arange(0, model.RESULT_ONE, 97, dtype=np.int64)
+    segment, dx = model.segment_index(x)
+    for curve in range(2):
+        word = table[model.word_address(curve, segment)]
+        yw, scale = model.evaluator_fixed(word, dx, width)
+        codes = model.evaluator_rtl(word, dx, width)
+        for index in range(len(x)):
+            expected = model.round_fp16_integer(int(yw[index]), -(width + int(scale[index])))
+            assert int(codes[index]) == expected, (curve, int(x[index]))
+
+
+def test_fp16_tie():
+    cases = [((1 << 20) + (1 << 9), -21, True), ((1 << 20) + (1 << 9) + 1, -21, False),
+             ((1 << 20) + (3 << 9), -21, True), (1 << 20, -21, False), ((1 << 20) + (1 << 10), -35, True),
+             (1, -25, True), (3, -25, True), (1, -26, False), (1, -24, False), (0, 0, False), (-1, -25, False)]
+    for mantissa, exponent, tie in cases:
+        assert bool(model.fp16_tie(mantissa, exponent)) == tie, (mantissa, exponent)
+
+
+def fp16_units(code):
+    """Return an FP16 code as an integer number of 2^-24."""
+    exponent = code >> 10
+    fraction = code & 0x3FF
+    return fraction if exponent == 0 else (fraction + 1024) << (exponent - 1)
+
+
+def test_pixel_exact():
+    # Blend 0.5 and the next code up to a tie, which rounds to even
+    assert int(model.blend_channel([0x3800, 0x3801, 0, 0], 128, 0)) == 0x3800
+    assert int(model.blend_channel([0x3801, 0x3802, 0, 0], 128, 0)) == 0x3802
+
+    # Round the integer weighted sum of random lane codes once
+    rng = np.random.default_rng(71)
+    count = 4000
+    codes = rng.integers(0, 0x4800, (4, count))
+    frac_u = rng.integers(0, 256, count)
+    frac_v = rng.integers(0, 256, count)
+    blended = model.blend_channel(list(codes), frac_u, frac_v)
+    weights = model.bilinear_weights(frac_u, frac_v)
+    for index in range(count):
+        total = sum(int(weights[n][index]) * fp16_units(int(codes[n][index])) for n in range(4))
+        assert int(blended[index]) == model.round_fp16_integer(total, -40), index
+
+
+def read_fields(name):
+    with open(os.path.join(coefficient_table.CASES_DIRECTORY, name)) as handle:
+        return [[int(field, 16) for field in line.split()] for line in handle]
+
+
+def lane_line_errors(lines, table, width):
+    """Return the indices of lane lines whose result or flags differ from the exact model."""
+    texels = np.array([line[0] for line in lines], dtype=np.int64)
+    formats = np.array([line[1] for line in lines], dtype=np.int64)
+    results, flags = model.lane_result_exact(texels, formats, table, width)
+    return [index for index, line in enumerate(lines)
+            if (line[2], line[3]) != (int(results[index]), int(flags[index]))]
+
+
+def quad_line_errors(lines, table, width):
+    """Return the indices of sampler lines whose pixel or flags differ from the exact model."""
+    quads = [model.unpack_quad(line[0]) for line in lines]
+    texels = [np.array([quad[0][n] for quad in quads], dtype=np.int64) for n in range(4)]
+    frac_u, frac_v, tag, formats = (np.array([quad[k] for quad in quads], dtype=np.int64) for k in range(1, 5))
+    pixels, flags = model.sampler_pixels_exact(texels, frac_u, frac_v, tag, formats, table, width)
+    return [index for index, line in enumerate(lines)
+            if (line[1], line[2]) != (int(pixels[index]), int(flags[index]))]
+
+
+def test_exact_files():
+    width = make_vectors.read_evaluator_width()
+    table = coefficient_table.read_table()
+    lanes = read_fields("lane_exact.hex")
+    quads = read_fields("sampler_exact.hex")
+    assert len(lanes) <= make_vectors.MAX_LINES and len(quads) <= make_vectors.MAX_LINES
+
+    # Start with the random and wrap texels and quads
+    lane_inputs = [line[:2] for line in read_fields("lane_random.hex") + read_fields("lane_wrap.hex")]
+    assert [line[:2] for line in lanes[:len(lane_inputs)]] == lane_inputs
+    quad_inputs = [line[0] for line in read_fields("sampler_random.hex") + read_fields("sampler_wrap.hex")]
+    assert [line[0] for line in quads[:len(quad_inputs)]] == quad_inputs
+
+    print(f"  checking {len(lanes)} lane and {len(quads)} sampler lines at W = {width}")
+    assert lane_line_errors(lanes, table, width) == []
+    assert quad_line_errors(quads, table, width) == []
+
+    # Change one channel by 1 ULP and expect the line to be caught
+    wrong = [list(line) for line in lanes[:8]]
+    wrong[5][2] ^= 1 << 16
+    assert lane_line_errors(wrong, table, width) == [5]
+    wrong = [list(line) for line in quads[:8]]
+    wrong[3][1] += 1
+    assert quad_line_errors(wrong, table, width) == [3]
+
+    # Hit the start, middle and last code of every segment in each channel of both curves
+    sweep = lanes[len(lane_inputs):]
+    texels = np.array([line[0] for line in sweep], dtype=np.int64)
+    formats = np.array([line[1] for line in sweep], dtype=np.int64)
+    results = model.matrix_results(model.unpack_texel(texels, formats))
+    targets = {(curve, channel, x) for curve in range(2) for channel in range(3)
+               for segment in range(coefficient_table.SEGMENTS) for x in make_vectors.position_targets(segment)}
+    found = {(int(curve), channel, int(x)) for channel in range(3)
+             for curve, x in zip(formats >> 3, results[channel])}
+    missing = sorted(targets - found)
+    assert not missing, missing[:8]
 
 
 def test_generated_files():
