@@ -22,7 +22,6 @@ module filter
 );
 
   localparam int STAGES = FILTER_LATENCY;
-  localparam logic [15:0] ALPHA_ONE = 16'h3C00;
 
   logic                   advance_q;
   logic                   reset_n_q;

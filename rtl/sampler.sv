@@ -30,6 +30,10 @@ module sampler
 
   logic                         core_reset_n;
   logic                         config_reset_n;
+  logic                         core_reset_synchronized_n;
+  logic [STORED_PIXEL_WIDTH-1:0] stored_pixel_in;
+  logic [STORED_PIXEL_WIDTH-1:0] stored_pixel_out;
+  logic                         config_reset_synchronized_n;
   logic                         advance;
   logic                         drain;
   logic                         quad_valid;
@@ -65,20 +69,23 @@ module sampler
     .clk        (clk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
-    .reset_n_out(core_reset_n)
+    .reset_n_out(core_reset_n),
+    .reset_n_synchronized(core_reset_synchronized_n)
   );
 
   reset_synchronizer u_config_reset (
     .clk        (cfg_clk),
     .reset_n_in (cfg_rst_n),
     .test_mode  (test_mode),
-    .reset_n_out(config_reset_n)
+    .reset_n_out(config_reset_n),
+    .reset_n_synchronized(config_reset_synchronized_n)
   );
 
   // Input register
   sampler_input u_input (
     .clk        (clk),
     .rst_n      (core_reset_n),
+    .ready_reset_n(core_reset_synchronized_n),
     .scan_en    (scan_en),
     .advance    (advance),
     .drain      (drain),
@@ -214,23 +221,29 @@ module sampler
     .scan_out    (scan_out[FILTER_SCAN_BASE +: FILTER_SCAN_CHAINS])
   );
 
-  // Output skid buffer and advance
+  // Output skid buffer and advance, without the constant alpha
+  assign stored_pixel_in = {pixel_data[PIX_WIDTH-1:64], pixel_data[47:0]};
+
   sampler_output u_output (
     .clk        (clk),
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .pixel_valid(pixel_valid),
-    .pixel_data (pixel_data),
+    .pixel_data (stored_pixel_in),
     .advance    (advance),
     .pix_valid  (pix_valid),
     .pix_ready  (pix_ready),
-    .pix_data   (pix_data)
+    .pix_data   (stored_pixel_out)
   );
+
+  // Drive alpha as 1.0 at the port, since the filter always presents it and the buffer need not store it
+  assign pix_data = {stored_pixel_out[STORED_PIXEL_WIDTH-1:48], ALPHA_ONE, stored_pixel_out[47:0]};
 
   // Register block on the configuration clock
   sampler_register_block u_register_block (
     .clk             (cfg_clk),
     .rst_n           (config_reset_n),
+    .ack_reset_n     (config_reset_synchronized_n),
     .reg_req         (reg_req),
     .reg_ack         (reg_ack),
     .reg_write       (reg_write),

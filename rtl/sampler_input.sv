@@ -5,6 +5,7 @@ module sampler_input
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   ready_reset_n,
   input  logic                   scan_en,
   input  logic                   advance,
   input  logic                   drain,
@@ -43,7 +44,8 @@ module sampler_input
     end
   end
 
-  assign tex_ready = ready_q & rst_n;
+  // Gate with the synchronized reset alone, so that no path runs from a pin to tex_ready
+  assign tex_ready = ready_q & ready_reset_n;
   assign accept = tex_valid & tex_ready;
 
   // Move the valid bit with the pipeline

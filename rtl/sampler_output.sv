@@ -7,11 +7,11 @@ module sampler_output
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 pixel_valid,
-  input  logic [PIX_WIDTH-1:0] pixel_data,
+  input  logic [STORED_PIXEL_WIDTH-1:0] pixel_data,
   output logic                 advance,
   output logic                 pix_valid,
   input  logic                 pix_ready,
-  output logic [PIX_WIDTH-1:0] pix_data
+  output logic [STORED_PIXEL_WIDTH-1:0] pix_data
 );
 
   localparam int ENTRIES = 6;
@@ -29,8 +29,8 @@ module sampler_output
   logic                 advance_q;
   logic                 capture_advance;
   logic                 output_valid;
-  logic [PIX_WIDTH-1:0] output_data;
-  logic [PIX_WIDTH-1:0] entry_data [ENTRIES];
+  logic [STORED_PIXEL_WIDTH-1:0] output_data;
+  logic [STORED_PIXEL_WIDTH-1:0] entry_data [ENTRIES];
   logic [ENTRIES-1:0]   write_select;
   logic [ENTRIES-1:0]   read_select;
   logic [2:0]           count;
@@ -45,8 +45,8 @@ module sampler_output
   logic [2:0]           count_up;
   logic [2:0]           count_down;
   logic [2:0]           count_next;
-  logic [PIX_WIDTH-1:0] oldest_data;
-  logic [PIX_WIDTH-1:0] output_next;
+  logic [STORED_PIXEL_WIDTH-1:0] oldest_data;
+  logic [STORED_PIXEL_WIDTH-1:0] output_next;
   logic                 output_clk;
   logic [ENTRIES-1:0]   entry_load;
   logic [ENTRIES-1:0]   entry_clk;
@@ -113,7 +113,7 @@ module sampler_output
 
   // Write the buffer entries
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
-    logic [PIX_WIDTH-1:0] data_q;
+    logic [STORED_PIXEL_WIDTH-1:0] data_q;
 
     assign entry_load[index] = push & write_select[index];
 
@@ -135,7 +135,7 @@ module sampler_output
   always_comb begin
     oldest_data = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      oldest_data = oldest_data | (entry_data[index] & {PIX_WIDTH{read_select[index]}});
+      oldest_data = oldest_data | (entry_data[index] & {STORED_PIXEL_WIDTH{read_select[index]}});
     end
   end
 

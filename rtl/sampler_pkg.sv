@@ -17,6 +17,8 @@ package sampler_pkg;
   localparam int TEXEL_WIDTH = 48;
   localparam int TEX_WIDTH = 220;
   localparam int PIX_WIDTH = 72;
+  localparam int STORED_PIXEL_WIDTH = PIX_WIDTH - 16;
+  localparam logic [15:0] ALPHA_ONE = 16'h3C00;
 
   // Number formats
   localparam int CODE_WIDTH = 12;

@@ -3,6 +3,7 @@
 module sampler_register_block (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ack_reset_n,
   input  logic        reg_req,
   output logic        reg_ack,
   input  logic        reg_write,
@@ -99,7 +100,8 @@ module sampler_register_block (
   assign request_write = held_write;
   assign request_address = held_address;
   assign request_data = held_data;
-  assign reg_ack = ack_q & rst_n;
+  // Gate with the synchronized reset alone, so that no path runs from a pin to reg_ack
+  assign reg_ack = ack_q & ack_reset_n;
   assign reg_rdata = read_data;
 
 endmodule
