@@ -30,8 +30,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Keep the instantiated clock gates, the always-enabled ones too
 set_dont_touch [get_cells *u_icg]
 
-# Build
-synthesize
+# Keep the test-mode reset select as instantiated, so that case analysis cuts the reset pin's arc
+set_dont_touch [get_cells {*u_test_select *u_test_mode_inverter}]
+
+# Build, with the inner stages that guide the equivalence check
+synthesize -stages $report_dir/stages
 
 # Reports
 report_results > $report_dir/synth_results.txt

@@ -28,7 +28,20 @@ define run-simulation
 	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 endef
 
-# Equivalence: $(call run-equivalence,job file)
+# Equivalence of a placed netlist with its RTL:
+# $(call run-equivalence,top,rtl,liberty,clocks,netlist,stages,folder)
+# The checker refuses inputs in its working folder and paths through a link,
+# so the job runs in the resolved folder with its inputs in in/.
+comma := ,
+quoted-list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
 define run-equivalence
-	$(EQUIVALENCE) --config $(1)
+	rm -rf $(7)
+	mkdir -p $(7)/in
+	$(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(3)) --remove-port scan_out --threads $(NUM_CORES) \
+	  --findings $(7)/in/reference.findings -o $(7)/in/reference.v $(2)
+	cp $(5) $(7)/in/netlist.v
+	cp -r $(6) $(7)/in/stages
+	sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call quoted-list,$(3))|" -e "s|@CLOCKS@|$(call quoted-list,$(4))|" \
+	  -e "s|@THREADS@|$(NUM_CORES)|" tools/equivalence.yaml > $(7)/job.yaml
+	cd -P $(7) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee run.log
 endef
