@@ -383,9 +383,12 @@ request that falls before its acknowledge, and answers every request that is
 held exactly once.
 
 A register read or write that needs no drain takes 4 ``cfg_clk`` cycles: a
-request raised in cycle c gets ``reg_ack`` in cycle c+4. A commit, a
-coefficient access and a STATUS clear take a few cycles more, plus the drain
-time. A request that you drop before its acknowledge is not answered, but its
+request raised in cycle c gets ``reg_ack`` in cycle c+4. A STATUS write takes
+at most 8, because it clears the flags in each lane in turn. A commit and a
+coefficient access take a few cycles more, plus the drain time. After you
+withdraw a request, the block waits until the core's acknowledge has stayed
+low for three cycles before it takes the next one, so a request raised right
+after a withdrawn one takes at most 9 cycles. A request that you drop before its acknowledge is not answered, but its
 action may already have been applied.
 
 Register map

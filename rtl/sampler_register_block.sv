@@ -21,7 +21,8 @@ module sampler_register_block (
   typedef enum logic [1:0] {
     IDLE,
     PENDING,
-    RELEASE
+    RELEASE,
+    WITHDRAW
   } state_t;
 
   state_t      state;
@@ -34,6 +35,7 @@ module sampler_register_block (
   logic [31:0] read_data;
   logic        start;
   logic        answer;
+  logic [1:0]  quiet;
 
   // Synchronize the core acknowledge
   synchronizer #(.WIDTH(1)) u_acknowledge_synchronizer (
@@ -64,14 +66,29 @@ module sampler_register_block (
           end
         end
         PENDING: begin
-          if (!reg_req || acknowledge_synchronized) begin
+          if (answer) begin
             request_q <= 1'b0;
             state <= RELEASE;
+          end else if (!reg_req) begin
+            request_q <= 1'b0;
+            quiet <= 2'd0;
+            state <= WITHDRAW;
+          end
+        end
+        RELEASE: begin
+          if (!reg_req) begin
+            state <= IDLE;
           end
         end
         default: begin
-          if (!reg_req) begin
+          // Wait until the acknowledge has been low for three edges, so that an acknowledge the core raised
+          // just before it saw the withdrawal can no longer answer the next request
+          if (acknowledge_synchronized) begin
+            quiet <= 2'd0;
+          end else if (quiet == 2'd2) begin
             state <= IDLE;
+          end else begin
+            quiet <= quiet + 2'd1;
           end
         end
       endcase
