@@ -57,28 +57,30 @@ set register_input_capacitance 0.6
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
 set_load [expr {$channel_length * $channel_capacitance + $register_input_capacitance}] [all_outputs]
 
-# Channel to the top's registers
-set register_clock_to_output 87
+# Share of the top's registers and wiring, from the partition budgets of the specification
+set input_max 450
+set control_input_max 700
+set output_max 650
 set fast_register_clock_to_output 39
-set channel_buffer 65
-set channel_wire 19
-set register_setup 21
 set register_hold 14
 set late_derate 1.05
 set early_derate 0.95
-set input_max [expr {round(($register_clock_to_output + $channel_buffer + $channel_wire) * $late_derate)}]
 set input_min [expr {round($fast_register_clock_to_output * $early_derate)}]
-set output_max [expr {round(($channel_wire + $register_setup) * $late_derate)}]
 set output_min [expr {-round($register_hold * $late_derate)}]
 
 # Port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Texel and pipeline control inputs
-set texel_inputs [get_ports {texel_valid texel_data[*] texel_format[*] advance rst_n}]
+# Texel inputs
+set texel_inputs [get_ports {texel_valid texel_data[*] texel_format[*]}]
 set_input_delay {*}$outside -max $input_max $texel_inputs
 set_input_delay {*}$outside -min $input_min $texel_inputs
+
+# Pipeline control, which reaches all four lanes and so gets the longer share
+set control_inputs [get_ports {advance rst_n}]
+set_input_delay {*}$outside -max $control_input_max $control_inputs
+set_input_delay {*}$outside -min $input_min $control_inputs
 
 # Results
 set result_outputs [get_ports {result_data[*]}]

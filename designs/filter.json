@@ -38,7 +38,8 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=range"
     ]
   },
   "spec": "doc/spec.rst",

@@ -302,3 +302,145 @@ Clock gates are ICG cells whose test enable is ``scan_en``, so every gated
 register shifts. The chains are stitched by location after the first global
 placement of each level, and no chain ends on the first stage of a
 synchronizer.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The texel link is on the north edge, the
+pixel link on the south edge, and the register port, ``cfg_clk``, the resets'
+test pins and the scan ports on the west edge. The thermal monitor needs a
+20 x 20 um keep-out centred at one third of the width and half the height,
+with no cells and no wiring on M1 to M6, because the sensor wiring crosses on
+M7.
+
+Every size below is computed by the flow's outline scripts from the
+synthesized netlist, with each flip-flop counted at the size of its scan
+flip-flop, so that a change of the RTL moves the outline with it. The figures
+are those of the placement runs recorded in ``runs/``.
+
+Lane
+~~~~
+
+The core area is the cell area at 54% utilization, plus the SRAM column with
+its halos and the blocked corner. The three SRAMs (16.72 x 21.6 um each)
+stand in a column on the lane's west edge in its own frame, mirrored (MY) so
+that their pins face the logic, and the column of 71.3 um sets the core
+height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cell area with scan flip-flops
+     - 2,655 um²
+   * - core
+     - 88.99 x 71.28 um
+   * - die
+     - 91.15 x 73.44 um (6,694 um²)
+   * - SRAMs
+     - x 1.08 um; y 1.10, 24.86 and 48.62 um; MY
+   * - corner blockage
+     - 10 x 10 um in the south-east corner, on M1 to M6 and for placement
+   * - pins
+     - all on the north edge, on M5
+
+The keep-out reaches 8 um into each lane in x and y, because the channels
+between the lanes are 4 um wide. The blockage adds 2 um of margin. The four
+copies are placed R0, MY, MX and R180, so that the blocked corner faces the
+keep-out in each and every lane's pins face its outer strip.
+
+Filter
+~~~~~~
+
+The filter core is square, at 60% utilization of its cell area
+(1,909 um²): 56.43 x 56.43 um, and a die of 57.51 x 57.51 um (3,307 um²).
+The results of lanes 0 and 1 enter on its north edge, with the weights, tag,
+``advance`` and reset at the west end of that edge under the weight delay
+line. The results of lanes 2 and 3 enter on its south edge, and the pixel
+leaves at the east end of the south edge toward the skid buffer.
+
+Top
+~~~
+
+The height is two lanes, the 4 um channel between them and two 10 um pin
+strips, rounded up to an even number of rows: 171.18 um of core and
+172.26 um of die. The width is twice the height, 344.52 um, and the die area
+is 59,347 um². The keep-out then lies at (104.86, 76.13) to (124.86, 96.13),
+the lane cluster spans x = 21.7 to 212.0 um, and the filter stands 8 um east
+of it, centred on the midline. This leaves a west strip of 21.7 um for the
+register block and the scan and test pins, and 71 um east of the filter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+   * - ``u_lane0``
+     - (21.74, 88.13)
+     - R0
+   * - ``u_lane1``
+     - (116.90, 88.13)
+     - MY
+   * - ``u_lane2``
+     - (21.74, 10.69)
+     - MX
+   * - ``u_lane3``
+     - (116.90, 10.69)
+     - R180
+   * - ``u_filter``
+     - (216.10, 57.38)
+     - R0
+
+The channels are 4.0 um between the lanes and 8.0 um from the lanes to the
+filter, within the 12 um that the top allows. The input register lies in the
+north strip under the texel pins, and the texels of lanes 2 and 3 cross the
+cluster on M7. Lane results run east in the strips to the filter. The weight
+delay line lies north of the filter, and the skid buffer south of it under
+the pixel pins.
+
+Power grid
+~~~~~~~~~~
+
+The partitions have M1 and M2 rails with M5 and M6 straps, and their supply
+pins are the M6 straps. The SRAMs get their own M5 straps across their M4
+pins. The top has a mesh on M8 and M9, joined to the partitions' M6 pins
+through M7, and kept out of the keep-out below M7. Of the 3% IR-drop limit
+per rail, the top takes 2.4% and each partition 0.6%, since the top's feed
+from the bumps dominates.
+
+Partition budgets
+-----------------
+
+Every partition input is registered at its pins and every output comes from
+a register, so each boundary path runs from a register in one block to a
+register in another. The budgets share the 913 ps left after the setup
+uncertainty between the two blocks and the top's wiring. One lane budget
+holds in all four placements, because the top's longest route (texels to
+lanes 2 and 3 across the cluster) sets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside (input or output delay)
+     - Kept inside the partition
+   * - lane ``texel_*``, ``config_*`` inputs
+     - 450 ps
+     - 463 ps
+   * - lane ``advance``, ``rst_n``
+     - 700 ps
+     - 213 ps
+   * - lane outputs
+     - 650 ps
+     - 263 ps
+   * - filter inputs and outputs
+     - 706 ps
+     - 207 ps
+
+The top's placement shows the shares that these budgets leave it. The lane
+clock-to-pin delay of about 134 ps and the filter's pin-to-register delay of
+about 86 ps leave 693 ps for the 295 ps route from lane 1 to the filter. Hold
+budgets take the fast clock-to-output of a register (37 ps) as the earliest
+input and the capture register's hold time (15 ps) as the earliest output.

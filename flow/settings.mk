@@ -22,3 +22,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN
 
 # Detailed placement after global placement, 0 or 1
 PLACE_DETAIL ?= 1
+
+# Setup repair after detailed placement, 0 or 1
+PLACE_REPAIR ?= 1
+PLACE_LAST_STEP := $(if $(filter 1,$(PLACE_DETAIL)),$(if $(filter 1,$(PLACE_REPAIR)),3_6_place_repair_timing,3_5_place_dp),3_3_place_gp)

@@ -41,13 +41,13 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_BUILD)/floorplan.stamp $$($(1)_BUILD)/
 
 # Global placement with scan stitching, then optional detailed placement
 $$($(1)_BUILD)/place.stamp: FORCE
-	$$(call content-stamp,$$@,$$($(1)_BUILD)/floorplan.stamp flow/scripts/scan_stitch.tcl,$(PLACE_DETAIL))
+	$$(call content-stamp,$$@,$$($(1)_BUILD)/floorplan.stamp flow/scripts/scan_stitch.tcl,$(PLACE_DETAIL) $(PLACE_REPAIR))
 
 $$($(1)_BUILD)/placed.odb: $$($(1)_BUILD)/place.stamp $$($(1)_RESULTS)/2_floorplan.odb
 	rm -f $$($(1)_RESULTS)/3_*
 	$$($(1)_FLOW) -o $$($(1)_RESULTS)/2_floorplan.odb -o $$($(1)_RESULTS)/2_floorplan.sdc \
-	  $$($(1)_RESULTS)/$$(if $$(filter 1,$(PLACE_DETAIL)),3_5_place_dp,3_3_place_gp).odb
-	cp $$($(1)_RESULTS)/$$(if $$(filter 1,$(PLACE_DETAIL)),3_5_place_dp,3_3_place_gp).odb $$@
+	  $$($(1)_RESULTS)/$(PLACE_LAST_STEP).odb
+	cp $$($(1)_RESULTS)/$(PLACE_LAST_STEP).odb $$@
 
 # Timing, utilization and DEF of the placed partition
 $$($(1)_BUILD)/placed.def: $$($(1)_BUILD)/placed.odb flow/scripts/report_placement.tcl $$($(2)_SDC)
@@ -58,10 +58,11 @@ $$($(1)_BUILD)/placed.def: $$($(1)_BUILD)/placed.odb flow/scripts/report_placeme
 	mv $$@.new $$@
 
 # Floorplan and scan targets of the placed partition
-$$($(1)_BUILD)/floorplan_check.txt: $$($(1)_BUILD)/placed.def flow/scripts/check_floorplan.tcl flow/$(1)/config.mk
+$(1)_CHECK := $$(or $$(wildcard flow/$(1)/check.tcl),flow/scripts/check_floorplan.tcl)
+$$($(1)_BUILD)/floorplan_check.txt: $$($(1)_BUILD)/placed.def $$($(1)_CHECK) flow/$(1)/config.mk
 	$$($(1)_FLOW) vars > /dev/null
 	CHECK_DEF=$$< CHECK_LEF='$$($(2)_LEF)' CHECK_SETTINGS=$$($(1)_BUILD)/objects/asap7/$(1)/base/vars.tcl \
-	openroad -no_splash -exit flow/scripts/check_floorplan.tcl 2>&1 | tee $$@.new
+	openroad -no_splash -exit $$($(1)_CHECK) 2>&1 | tee $$@.new
 	mv $$@.new $$@
 
 # Picture of the placed partition
@@ -70,7 +71,24 @@ runs/$(1)/placed.png: $$($(1)_BUILD)/placed.def flow/scripts/picture.tcl
 	PICTURE_DEF=$$< PICTURE_LEF='$$($(2)_LEF)' PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/scripts/picture.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+# Placed netlist, with a copy for the equivalence check
+$$($(1)_BUILD)/placed.v: $$($(1)_BUILD)/placed.odb flow/scripts/write_netlist.tcl
+	PLACED_ODB=$$< PLACED_NETLIST=$$@.new COMPARED_NETLIST=$$($(1)_BUILD)/compared.v \
+	$$(call run-router,flow/scripts/write_netlist.tcl,$$($(1)_BUILD)/netlist.log)
+	mv $$@.new $$@
+
+# Equivalence of the placed netlist with the RTL
+equiv-$(1): $$($(1)_BUILD)/placed.v
+	$$(call run-equivalence,$(1),$$($(2)_RTL),$$($(2)_LIBERTY),$$($(2)_CLOCKS),$$($(1)_BUILD)/compared.v,$$($(1)_BUILD)/reports/stages,$$($(1)_BUILD)/equivalence)
+
+# Constraints, macros and supply of the placed partition
+$$($(1)_BUILD)/placed_check.txt: $$($(1)_BUILD)/placed.odb flow/scripts/check_placed.tcl $$($(2)_SDC)
+	CHECK_ODB=$$< CHECK_SDC=$$($(2)_SDC) CHECK_LIBERTY='$$($(2)_LIBERTY)' \
+	$$(call run-router,flow/scripts/check_placed.tcl,$$@.new)
+	mv $$@.new $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) check-place-$(1)
+check-place-$(1): $$($(1)_BUILD)/placed_check.txt
 synth-$(1): $$($(1)_BUILD)/synth.v
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 place-$(1): $$($(1)_BUILD)/placed.def $$($(1)_BUILD)/floorplan_check.txt runs/$(1)/placed.png

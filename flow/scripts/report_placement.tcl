@@ -25,8 +25,10 @@ foreach cell [get_cells -filter "ref_name == fakeram7_128x64"] {
     }
   }
 }
-puts "\n== Index cycle"
-report_checks -path_delay max -to $address_pins -group_path_count 3 -fields {slew cap fanout} -digits 1
+if {[llength $address_pins]} {
+  puts "\n== Index cycle"
+  report_checks -path_delay max -to $address_pins -group_path_count 3 -fields {slew cap fanout} -digits 1
+}
 
 # Utilization and threshold voltage mix
 puts "\n== Area"

@@ -1,0 +1,45 @@
+# Sampler flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = sampler
+export DESIGN_NICKNAME = sampler
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sampler.sdc
+export SAMPLER_SDC_FILE = $(SDC_FILE)
+
+# Libraries, corners and the partitions' views
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS += $(PARTITION_BUILD)/lane/views/lane.lef $(PARTITION_BUILD)/filter/views/filter.lef
+export ADDITIONAL_LIBS += $(PARTITION_BUILD)/lane/views/lane_slow.lib $(PARTITION_BUILD)/filter/views/filter_slow.lib
+
+# Outline
+export CORE_MARGIN = 0.54
+export LANE_CHANNEL = 4
+export STRIP_HEIGHT = 10
+export FILTER_CHANNEL = 8
+export KEEPOUT_SIZE = 20
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export TOP_SCAN_CHAINS = 20 21 22
+export CONFIG_SCAN_CHAIN = 22
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.6
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Hooks
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sampler/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sampler/scan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/sampler/floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/sampler/grid.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/sampler/stitch.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/sampler/layer_rc.tcl

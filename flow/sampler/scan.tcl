@@ -1,0 +1,3 @@
+# Sampler scan flops
+
+source [file join [file dirname [info script]] ../scripts/scan_swap.tcl]
