@@ -45,7 +45,8 @@
       "+test=channels",
       "+test=config",
       "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=exact"
     ]
   },
   "spec": "doc/spec.rst",
