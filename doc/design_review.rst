@@ -53,8 +53,9 @@ column names the test or run that covers each finding. Bench runs are named
      - The matrix result is registered at its full signed width, and a sticky
        out-of-range flag per channel, shown in ``STATUS``, reads the range
        bits.
-     - ``sampler:formats``, ``lane:wrap``; the netlist check of the result
-       register after synthesis
+     - ``sampler:formats``, ``lane:wrap``, ``lane:exact``; the netlist check
+       of the result register after synthesis and placement
+       (``tests/check_result_register.py``, in CI)
    * - R5
      - high
      - 10-bit narrow code Y 237, Cb 512, Cr 392 with BT.2020 gives an exact R'
@@ -62,8 +63,8 @@ column names the test or run that covers each finding. Bench runs are named
        +5.4e-6. The two outputs differ by about 1,000 ULP.
      - The reference model is bit-exact with the RTL up to the matrix result
        register and uses double precision from the curve on.
-     - wrap-boundary vectors in ``sampler:formats`` and ``lane:wrap``, for
-       both curves and code widths
+     - wrap-boundary vectors in ``sampler:formats``, ``lane:wrap`` and
+       ``lane:exact``, for both curves and code widths
    * - R6
      - medium
      - ``rst_n`` falls just after an edge and quads are still taken while the
@@ -86,7 +87,8 @@ column names the test or run that covers each finding. Bench runs are named
        clock to a 5 ns clock with no common edge.
      - A 32-bit ``cfg_clk`` read data register, loaded when the synchronized
        acknowledge rises, drives ``reg_rdata``.
-     - sign-off ``crossings`` and ``constrained`` at the top
+     - sign-off ``crossings`` and ``constrained`` at the top, not yet run on
+       a routed top
    * - R9
      - medium
      - Hold repair on ``addr_in`` (50 ps SRAM hold, short configuration leg)
@@ -95,13 +97,15 @@ column names the test or run that covers each finding. Bench runs are named
      - The reserve is measured on the routed, hold-repaired and extracted
        lane, and the configuration leg and curve select come from registers
        ahead of the address mux.
-     - index-cycle slack report of the routed lane in ``runs/``
+     - the lane SDC bounds every SRAM address at the period less 120 ps;
+       the bound's slack after placement is in ``runs/lane_placement.rst``,
+       and the routed lane's is still to come
    * - R10
      - medium
      - A bump fed as one point drops 2.1 to 2.6% at the top, over a 2% share.
      - The drop is split 2.4% at the top and 0.6% in each partition, and each
        bump is fed as several points across its pad.
-     - sign-off ``ir`` at each level
+     - sign-off ``ir`` at each level, not yet run
    * - S1
      - high
      - A reset synchronizer that asserts asynchronously feeds synchronous

@@ -55,7 +55,7 @@ Lane ports
    * - ``rst_n``
      - in
      - 1
-     - synchronized core reset, active low, sampled at the clock edge
+     - synchronized core reset, active low, registered at the pins
    * - ``advance``
      - in
      - 1
@@ -117,8 +117,10 @@ Lane ports
      - 4
      - scan chain outputs
 
-Every lane input is registered at the lane's pins, and every output comes
-from a register. The lane stalls exactly with its registered ``advance``. A
+Every lane input is registered at the lane's pins, ``rst_n`` and ``advance``
+included, and every output comes from a register. The lane's reset therefore
+acts at the edge after the one that samples ``rst_n`` low, and a low
+``advance`` holds the pipeline at the edge after the one that samples it. The lane stalls exactly with its registered ``advance``. A
 configuration command is taken in the cycle after ``config_valid`` is seen at
 the pins and is independent of ``advance``. The top sends a coefficient
 command only when no texel is in the lane. ``config_read_data`` holds the word
@@ -170,8 +172,11 @@ Filter ports
      - 1, 4, 4
      - as for the lane
 
-The filter registers its inputs at its pins, stalls with its registered
-``advance``, and presents a pixel 8 edges after its inputs.
+The filter registers its inputs at its pins, ``rst_n`` and ``advance``
+included, stalls with its registered ``advance``, and presents a pixel 8
+edges after its inputs. Alpha and ``scan_out`` are constants until the scan
+chains are stitched, and the top drives alpha at its own port, so the skid
+buffer does not store it.
 
 Pipeline
 --------

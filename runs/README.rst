@@ -1,0 +1,132 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup slack is at the
+SS corner with the functional constraints, OCV derates and uncertainty, with
+ideal clocks and placement parasitics, since no level has a clock tree yet.
+Hold is not judged before the clock tree, and no level is routed, so the DRC
+column is empty. Area is the placed design area, SRAMs and partitions
+included. The records beside this table give the cause and the fix of each.
+A commit marked "before" ran on a working tree whose changes that commit
+then took in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - lane-1
+     - 87ef4c6
+     - lane
+     - global placement
+     - 0 (+17.2 worst)
+     - 0
+     - not judged
+     - 0.099
+     - not routed
+     - 3,502 (synthesis)
+   * - lane-2
+     - 87ef4c6
+     - lane
+     - global placement, check failed
+     - 0 (+3.6 worst)
+     - 0
+     - not judged
+     - 0.099
+     - not routed
+     - 3,831
+   * - lane-3
+     - 59fdb4d
+     - lane
+     - detailed placement
+     - 0 (+2.3 worst)
+     - 0
+     - not judged
+     - 0.099
+     - not routed
+     - 3,831
+   * - filter-1
+     - cdb0cf3
+     - filter
+     - detailed placement
+     - 0 (+12.4 worst)
+     - 0
+     - not judged
+     - 0.100
+     - not routed
+     - 1,993
+   * - sampler-0
+     - before 4ec37c0
+     - sampler
+     - detailed placement
+     - -139.4
+     - -744.9
+     - not judged
+     - 0.099
+     - not routed
+     - not recorded
+   * - sampler-1
+     - before 4ec37c0
+     - sampler
+     - detailed placement
+     - -177.1
+     - -593.8
+     - not judged
+     - 0.099
+     - not routed
+     - 31,410
+   * - sampler-2
+     - before 4ec37c0
+     - sampler
+     - detailed placement
+     - -548.8
+     - -206,751
+     - not judged
+     - 0.099
+     - not routed
+     - 31,393
+   * - sampler-3
+     - 7f41247
+     - sampler
+     - detailed placement
+     - -14.6
+     - -23.1
+     - not judged
+     - 0.098
+     - not routed
+     - 31,393
+   * - sampler-4
+     - cdb0cf3
+     - sampler
+     - detailed placement
+     - -55.7
+     - -125.9
+     - not judged
+     - 0.098
+     - not routed
+     - 31,393
+   * - all-5
+     - cdb0cf3
+     - lane, filter, sampler
+     - placement timing repair
+     - 0 (+29.4, +28.4, +100.8 worst)
+     - 0
+     - not judged
+     - 0.100, 0.100, 0.098
+     - not routed
+     - 3,785; 1,938; 31,384
+
+Records
+-------
+
+- ``synthesis.rst``: the first cell counts and the evaluator width.
+- ``lane_placement.rst``: runs lane-1 to lane-3.
+- ``sampler_placement.rst``: runs filter-1, sampler-0 to sampler-4 and all-5.

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count its result
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 20 "$log"
+  fi
+}
+
+# Check a sign-off verdict line, since --only ends in PARTIAL on success
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"' _ "$@"
+}
+
+# Reference model
+step model python3 model/test_model.py
+
+# Benches and mutants at every level
+for level in lane filter sampler; do
+  signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/function-$level"
+done
+
+# Lane flow through placement, with its floorplan and constraint checks
+step place-lane make place-lane
+step check-faults-lane make check-faults-lane
+step equiv-lane make equiv-lane
+
+# Full-width matrix result register and flags after synthesis and placement
+step result-register-synth python3 tests/check_result_register.py build/lane/synth.v
+step result-register-placed python3 tests/check_result_register.py build/lane/placed.v
+step result-register-fault bash -c 'tests/cases/lane_bad_result_register.sh build/lane/synth.v build/ci/bad_result.v && ! python3 tests/check_result_register.py build/ci/bad_result.v'
+
+# Constraints of every level before routing
+signoff_step early-lane signoff/lane.toml --early build/lane/placed.def --out "$out/early-lane"
+for level in filter sampler; do
+  step "synth-$level" make "synth-$level"
+  signoff_step "early-$level" "signoff/$level.toml" --early "build/$level/synth.v" --out "$out/early-$level"
+done
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
