@@ -55,10 +55,11 @@ step result-register-fault bash -c 'tests/cases/lane_bad_result_register.sh buil
 
 # Constraints of every level before routing
 signoff_step early-lane signoff/lane.toml --early build/lane/placed.def --out "$out/early-lane"
-for level in filter sampler; do
-  step "synth-$level" make "synth-$level"
-  signoff_step "early-$level" "signoff/$level.toml" --early "build/$level/synth.v" --out "$out/early-$level"
-done
+step synth-filter make synth-filter
+signoff_step early-filter signoff/filter.toml --early build/filter/synth.v --out "$out/early-filter"
+step synth-sampler make synth-sampler views-lane views-filter
+signoff_step early-sampler signoff/sampler.toml --early build/sampler/synth.v --out "$out/early-sampler"
+
 
 echo
 if [ "$failed" -gt 0 ]; then
