@@ -2,7 +2,7 @@ Benches, coverage and mutants
 =============================
 
 These figures come from ``signoff run --only lock,design,bench,coverage,mutants``
-on each level, as CI runs it, on commit 3f0f4ac in a clean clone. The benches
+on each level, as CI runs it, on commit 96ec9ee in a clean clone. The benches
 run in Verilator under the sign-off command, and in the team's simulator by
 hand.
 
