@@ -60,6 +60,8 @@
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",
       "+test=formats +seed=4",
+      "+test=exact +seed=11",
+      "+test=model +seed=12",
       "+test=matrix +seed=5",
       "+test=config +seed=6",
       "+test=cfg_reset +seed=7",
