@@ -549,4 +549,5 @@ A core reset during a request does not lose the request. A request that the
 core had not yet acknowledged is performed again after the core reset, with
 the same operands, because the staging registers keep their values. A
 coefficient read that had already been acknowledged returns the word read,
-because the read registers keep their values.
+because the read registers keep their values. A commit performed again
+applies the shadow set as the reset left it, that is, the reset values.
