@@ -7,6 +7,9 @@ EQUIVALENCE := eqcheck
 SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version)
 ROUTER_VERSION := $(shell $(FLOW_ROUTER) --version)
 
+# Router's tree option that copies a clock gate down to the leaf clusters it drives
+export CLOCK_GATE_COPY_OPTION := -clone_clock_gates
+
 # Synthesis: $(call run-synthesis,top,rtl,sdc,liberty,lef,netlist,report folder)
 define run-synthesis
 	mkdir -p $(dir $(6)) $(7)
@@ -26,6 +29,12 @@ endef
 # Simulation: $(call run-simulation,file list,top,seed)
 define run-simulation
 	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+endef
+
+# Simulation of a netlist with the cells' timing checks and paths off:
+# $(call run-netlist-simulation,file list,top,seed)
+define run-netlist-simulation
+	$(SIMULATOR) sim -nospecify -f $(1) --top $(2) --seed $(3)
 endef
 
 # Equivalence of a placed netlist with its RTL:
