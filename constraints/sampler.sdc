@@ -133,7 +133,14 @@ if {$mode eq "shift"} {
   # the pin may change at any time and the second stage resolves it.
   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
   set_max_delay $config_period -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]
-  set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+  if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+  } else {
+    # Keep the hold check that shift mode makes on each reset pin in the flow, which times func alone, so that
+    # repair pads the direct path from the pin into its synchronizer's first stage
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+    set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
+  }
 }
 
 # Bound the register crossing to one core period in each direction. Request and acknowledge pass two-stage

@@ -3,12 +3,13 @@
 LANE_RTL := rtl/sampler_pkg.sv rtl/clock_gate.sv rtl/coefficient_ram.sv $(sort $(wildcard rtl/lane*.sv))
 LANE_SDC := constraints/lane.sdc
 LANE_LIBERTY := $(SLOW_LIBERTY) $(SRAM_LIBERTY)
+LANE_FAST_LIBERTY := $(FAST_LIBERTY) $(SRAM_LIBERTY)
 LANE_LEF := $(CELL_LEF) $(SRAM_LEF)
 LANE_CLOCKS := clk
 
 $(eval $(call partition-stages,lane,LANE))
 
-all: place-lane
+all: place-lane final-lane
 
 # Hold the placement to the placed check
 place-lane: check-place-lane

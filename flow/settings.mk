@@ -13,6 +13,10 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# Fast corner for hold, without the later copy of the fast SIMPLE library, as the flow reads it
+FAST_LIBERTY := $(filter-out %_250407.lib.gz,\
+                  $(foreach vt,$(VOLTAGE_THRESHOLDS),$(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))))
+
 # SRAM views, typical only
 SRAM_LIBERTY := $(LIBERTY_DIR)/fakeram7_128x64.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef

@@ -11,6 +11,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Router report at one corner, in a session of its own:
+# $(call run-corner-report,script,database,constraints,parasitics,corner,liberty,log)
+define run-corner-report
+	REPORT_ODB=$(2) REPORT_SDC=$(3) REPORT_PARASITICS=$(4) REPORT_CORNER=$(5) REPORT_LIBERTY='$(6)' FLOW_HOME=$(FLOW_HOME) \
+	$(call run-router,flow/scripts/$(1).tcl,$(7))
+endef
+
 # Stages of one partition: $(call partition-stages,name,prefix of its settings)
 define partition-stages
 $(1)_BUILD := $(BUILD)/$(1)
@@ -22,14 +29,16 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # Synthesis
+$(2)_SYNTH_LIBERTY ?= $$($(2)_LIBERTY)
+$(2)_SYNTH_LEF ?= $$($(2)_LEF)
 $$($(1)_BUILD)/synth.stamp: FORCE
-	$$(call content-stamp,$$@,$$($(2)_RTL) $$($(2)_SDC) tools/synth.tcl,$(SYNTHESIS_VERSION) $$($(2)_LIBERTY) $$($(2)_LEF) $(DONT_USE_CELLS))
+	$$(call content-stamp,$$@,$$($(2)_RTL) $$($(2)_SDC) tools/synth.tcl,$(SYNTHESIS_VERSION) $$($(2)_SYNTH_LIBERTY) $$($(2)_SYNTH_LEF) $(DONT_USE_CELLS))
 
 $$($(1)_BUILD)/synth.v: $$($(1)_BUILD)/synth.stamp
-	$$(call run-synthesis,$(1),$$($(2)_RTL),$$($(2)_SDC),$$($(2)_LIBERTY),$$($(2)_LEF),$$@,$$($(1)_BUILD)/reports)
+	$$(call run-synthesis,$(1),$$($(2)_RTL),$$($(2)_SDC),$$($(2)_SYNTH_LIBERTY),$$($(2)_SYNTH_LEF),$$@,$$($(1)_BUILD)/reports)
 
 # Floorplan, SRAMs, taps, scan flops and power grid
-$$($(1)_BUILD)/floorplan.stamp: FORCE
+$$($(1)_BUILD)/floorplan.stamp: $$($(1)_BUILD)/synth.v FORCE
 	$$(call content-stamp,$$@,$$($(1)_BUILD)/synth.v $$($(2)_SDC) flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_cells.tcl,$(ROUTER_VERSION) $(FLOW_HOME) $(DONT_USE_CELLS))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_BUILD)/floorplan.stamp $$($(1)_BUILD)/synth.v
@@ -40,7 +49,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_BUILD)/floorplan.stamp $$($(1)_BUILD)/
 	$$($(1)_FLOW) $$@ $$($(1)_RESULTS)/2_floorplan.sdc
 
 # Global placement with scan stitching, then optional detailed placement
-$$($(1)_BUILD)/place.stamp: FORCE
+$$($(1)_BUILD)/place.stamp: $$($(1)_BUILD)/floorplan.stamp FORCE
 	$$(call content-stamp,$$@,$$($(1)_BUILD)/floorplan.stamp flow/scripts/scan_stitch.tcl,$(PLACE_DETAIL) $(PLACE_REPAIR))
 
 $$($(1)_BUILD)/placed.odb: $$($(1)_BUILD)/place.stamp $$($(1)_RESULTS)/2_floorplan.odb
@@ -92,4 +101,67 @@ check-place-$(1): $$($(1)_BUILD)/placed_check.txt
 synth-$(1): $$($(1)_BUILD)/synth.v
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 place-$(1): $$($(1)_BUILD)/placed.def $$($(1)_BUILD)/floorplan_check.txt runs/$(1)/placed.png
+
+# Clock tree, with setup and hold repair behind it at both corners
+$$($(1)_BUILD)/cts.stamp: $$($(1)_BUILD)/place.stamp FORCE
+	$$(call content-stamp,$$@,$$($(1)_BUILD)/place.stamp flow/scripts/clock_tree_prepare.tcl flow/scripts/clock_tree_repair.tcl,$(CLOCK_GATE_COPY_OPTION))
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_BUILD)/cts.stamp $$($(1)_BUILD)/placed.odb
+	rm -f $$($(1)_RESULTS)/4_* $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	cp $$($(1)_BUILD)/placed.odb $$($(1)_RESULTS)/3_place.odb
+	cp $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_RESULTS)/3_place.sdc
+	$$($(1)_FLOW) do-4_1_cts do-4_cts
+
+# Insertion delay and skew of the tree at the slow and fast corners
+$$($(1)_BUILD)/clock_tree.txt: $$($(1)_RESULTS)/4_cts.odb flow/scripts/report_clock_tree.tcl $$($(2)_SDC)
+	$$(call run-corner-report,report_clock_tree,$$<,$$($(2)_SDC),placement,SS,$$($(2)_LIBERTY),$$@.SS)
+	$$(call run-corner-report,report_clock_tree,$$<,$$($(2)_SDC),placement,FF,$$($(2)_FAST_LIBERTY),$$@.FF)
+	grep -h '^Arrival' $$@.SS $$@.FF > $$@
+
+# Global route with repair on its parasitics, which stops on overflow
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	$$($(1)_FLOW) do-5_1_grt
+
+# Overflow and worst slack of the global route, to be read before detailed routing
+$$($(1)_BUILD)/global_route.txt: $$($(1)_RESULTS)/5_1_grt.odb
+	grep -h -E '^Total |FLW-0009' $$($(1)_BUILD)/logs/asap7/$(1)/base/5_1_grt.log > $$@
+	cat $$@
+
+# Detailed route and filler cells
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_BUILD)/global_route.txt
+	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route.* $$($(1)_RESULTS)/6_*
+	$$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and GDS
+$$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v $$($(1)_BUILD)/final.gds &: $$($(1)_RESULTS)/5_route.odb
+	rm -f $$($(1)_RESULTS)/6_*
+	$$($(1)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_BUILD)/final.odb
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_BUILD)/final.def
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_BUILD)/final.v
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/final.gds
+
+# Routed timing with extracted parasitics, one session a corner, with the overflow and the router's markers
+$$($(1)_BUILD)/final_report.txt: $$($(1)_BUILD)/final.odb flow/scripts/report_timing.tcl flow/scripts/report_clock_tree.tcl $$($(2)_SDC)
+	REPORT_ROUTE_LOG=$$($(1)_BUILD)/logs/asap7/$(1)/base/5_1_grt.log REPORT_DETAIL_LOG=$$($(1)_BUILD)/logs/asap7/$(1)/base/5_2_route.log \
+	$$(call run-corner-report,report_timing,$$<,$$($(2)_SDC),extracted,SS,$$($(2)_LIBERTY),$$($(1)_BUILD)/final_timing.SS)
+	$$(call run-corner-report,report_timing,$$<,$$($(2)_SDC),extracted,FF,$$($(2)_FAST_LIBERTY),$$($(1)_BUILD)/final_timing.FF)
+	$$(call run-corner-report,report_clock_tree,$$<,$$($(2)_SDC),extracted,SS,$$($(2)_LIBERTY),$$($(1)_BUILD)/final_tree.SS)
+	$$(call run-corner-report,report_clock_tree,$$<,$$($(2)_SDC),extracted,FF,$$($(2)_FAST_LIBERTY),$$($(1)_BUILD)/final_tree.FF)
+	grep -h -E '^(Overflow|Router|Setup|Hold|Worst|Index|Arrival)[ :]' $$($(1)_BUILD)/final_timing.SS $$($(1)_BUILD)/final_timing.FF \
+	  $$($(1)_BUILD)/final_tree.SS $$($(1)_BUILD)/final_tree.FF > $$@
+	cat $$@
+
+# Picture of the routed partition
+runs/$(1)/routed.png: $$($(1)_BUILD)/final.def flow/scripts/picture.tcl
+	mkdir -p $$(dir $$@)
+	PICTURE_DEF=$$< PICTURE_LEF='$$($(2)_LEF)' PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/scripts/picture.tcl
+
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1)
+cts-$(1): $$($(1)_BUILD)/clock_tree.txt
+global-route-$(1): $$($(1)_BUILD)/global_route.txt
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+final-$(1): $$($(1)_BUILD)/clock_tree.txt $$($(1)_BUILD)/final_report.txt runs/$(1)/routed.png
 endef

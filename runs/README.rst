@@ -2,13 +2,15 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Setup slack is at the
-SS corner with the functional constraints, OCV derates and uncertainty, with
-ideal clocks and placement parasitics, since no level has a clock tree yet.
-Hold is not judged before the clock tree, and no level is routed, so the DRC
-column is empty. Area is the placed design area, SRAMs and partitions
-included. The records beside this table give the cause and the fix of each.
-A commit marked "before" ran on a working tree whose changes that commit
-then took in.
+SS corner with the functional constraints, OCV derates and uncertainty. Up to
+placement the clocks are ideal and the parasitics estimated, hold is not
+judged, overflow is the placement's density overflow, and no DRC count
+exists. For a routed run, setup is at SS and hold at FF, each corner in a
+session of its own with propagated clocks and extracted parasitics, overflow
+is that of global routing, and DRC counts the detailed router's markers.
+Area is the design area, SRAMs and partitions included. The records beside
+this table give the cause and the fix of each. A commit marked "before" ran on
+a working tree whose changes that commit then took in.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +125,46 @@ then took in.
      - 0.100, 0.100, 0.098
      - not routed
      - 3,785; 1,938; 31,384
+   * - lane-4
+     - working tree
+     - lane
+     - final database, GDS and views
+     - 0 (+21.2 worst)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,862
+   * - filter-2
+     - working tree
+     - filter
+     - final database, setup failed
+     - -54.5
+     - -54.5
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 2,009
+   * - filter-3
+     - working tree
+     - filter
+     - final database, setup failed
+     - -27.3
+     - -27.3
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 2,006
+   * - filter-4
+     - working tree
+     - filter
+     - final database, GDS and views
+     - 0 (+15.7 worst)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 2,009
 
 Records
 -------
@@ -130,3 +172,5 @@ Records
 - ``synthesis.rst``: the first cell counts and the evaluator width.
 - ``lane_placement.rst``: runs lane-1 to lane-3.
 - ``sampler_placement.rst``: runs filter-1, sampler-0 to sampler-4 and all-5.
+- ``lane_route.rst``: run lane-4.
+- ``filter_route.rst``: runs filter-2 to filter-4.

@@ -1,6 +1,10 @@
 include = "signoff/sampler.limits.toml"
 design = "designs/sampler.json"
 
+# Partition views: the final ones, or the placed ones for an early run (-D views=placed_views)
+[vars]
+views = "views"
+
 [files]
 synth = "build/sampler/synth.v"
 def = "build/sampler/final.def"
@@ -20,15 +24,15 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "lane"
-lef = "build/lane/views/lane.lef"
+lef = "build/lane/$views/lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/views/lane_slow.lib", fast = "build/lane/views/lane_fast.lib", typical = "build/lane/views/lane_typical.lib" }
+lib = { slow = "build/lane/$views/lane_slow.lib", fast = "build/lane/$views/lane_fast.lib", typical = "build/lane/$views/lane_typical.lib" }
 
 [[macro]]
 name = "filter"
-lef = "build/filter/views/filter.lef"
+lef = "build/filter/$views/filter.lef"
 gds = "build/filter/final.gds"
-lib = { slow = "build/filter/views/filter_slow.lib", fast = "build/filter/views/filter_fast.lib", typical = "build/filter/views/filter_typical.lib" }
+lib = { slow = "build/filter/$views/filter_slow.lib", fast = "build/filter/$views/filter_fast.lib", typical = "build/filter/$views/filter_typical.lib" }
 
 # Scan ports in functional mode, where the chains carry no data but every port keeps a budget
 [[timing.port]]
@@ -48,3 +52,29 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each synchronized on both edges by two flip-flops of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_block.request_q*"]
+reason = "register request, a level held until the acknowledge returns, into the core's two-stage request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack_q*"]
+reason = "core acknowledge, a level held while the request is high, into the register block's two-stage acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.held_write*", "u_register_block.held_address*", "u_register_block.held_data*"]
+reason = "held direction, address and data, stable while the request is up and copied by the core at the synchronized rise of the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.hold_data*"]
+reason = "read holding register, loaded before the acknowledge rises and copied into the read data register at the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["pix_data[48]", "pix_data[49]", "pix_data[50]", "pix_data[51]", "pix_data[52]", "pix_data[53]", "pix_data[54]", "pix_data[55]",
+         "pix_data[56]", "pix_data[57]", "pix_data[58]", "pix_data[59]", "pix_data[60]", "pix_data[61]", "pix_data[62]", "pix_data[63]"]
+reason = "alpha is the constant 1.0 of FP16, driven at the port"

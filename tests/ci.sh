@@ -57,8 +57,8 @@ step result-register-fault bash -c 'tests/cases/lane_bad_result_register.sh buil
 signoff_step early-lane signoff/lane.toml --early build/lane/placed.def --out "$out/early-lane"
 step synth-filter make synth-filter
 signoff_step early-filter signoff/filter.toml --early build/filter/synth.v --out "$out/early-filter"
-step synth-sampler make synth-sampler views-lane views-filter
-signoff_step early-sampler signoff/sampler.toml --early build/sampler/synth.v --out "$out/early-sampler"
+step synth-sampler make synth-sampler placed-views
+signoff_step early-sampler signoff/sampler.toml --early build/sampler/synth.v -D views=placed_views --out "$out/early-sampler"
 
 
 echo

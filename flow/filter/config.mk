@@ -5,11 +5,13 @@ export DESIGN_NAME = filter
 export DESIGN_NICKNAME = filter
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/filter.sdc
-export FILTER_SDC_FILE = $(SDC_FILE)
 
 # Libraries and corners
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Outline
 export CORE_UTILIZATION = 60
@@ -28,8 +30,16 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clock tree and timing repair behind it
+export CTS_ARGS = $(CLOCK_GATE_COPY_OPTION)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export TREE_SDC_FILE = $(SDC_FILE)
+
 # Hooks
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/filter/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/filter/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/filter/grid.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/filter/stitch.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/filter/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_tree_repair.tcl

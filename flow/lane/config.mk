@@ -35,7 +35,11 @@ export PIN_LAYER = M5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 5
+
+# Clock tree and timing repair behind it
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export TREE_SDC_FILE = $(SDC_FILE)
 
 # Hooks
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lane/outline.tcl
@@ -43,3 +47,5 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lane/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/lane/macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/lane/grid.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/lane/stitch.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_tree_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_tree_repair.tcl

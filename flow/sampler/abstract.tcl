@@ -17,14 +17,25 @@ foreach line [split [read $original] \n] {
 close $original
 close $copy
 
-# Load the placed partition at this corner alone
+# Load the partition at this corner alone
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_DB)
-read_sdc $views/${design}_$corner.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(ABSTRACT_PARASITICS) eq "extracted"} {
+  # Time the routed partition by its tree, with port budgets from the tree's mean arrival
+  set ::clock_tree_built 1
+  read_sdc $views/${design}_$corner.sdc
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/abstract_$corner.spef
+  read_spef $::env(RESULTS_DIR)/abstract_$corner.spef
+} else {
+  read_sdc $views/${design}_$corner.sdc
+  estimate_parasitics -placement
+}
 
 # Write the timing view and the outline
-puts "Abstract: $corner view of $design"
+puts "Abstract: $corner view of $design from $::env(ABSTRACT_DB)"
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -10,8 +10,12 @@ export SAMPLER_SDC_FILE = $(SDC_FILE)
 # Libraries, corners and the partitions' views
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
 export ADDITIONAL_LEFS += $(PARTITION_BUILD)/lane/views/lane.lef $(PARTITION_BUILD)/filter/views/filter.lef
 export ADDITIONAL_LIBS += $(PARTITION_BUILD)/lane/views/lane_slow.lib $(PARTITION_BUILD)/filter/views/filter_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_BUILD)/lane/views/lane_slow.lib $(PARTITION_BUILD)/filter/views/filter_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_BUILD)/lane/views/lane_fast.lib $(PARTITION_BUILD)/filter/views/filter_fast.lib
+export ADDITIONAL_GDS = $(PARTITION_BUILD)/lane/final.gds $(PARTITION_BUILD)/filter/final.gds
 
 # Outline
 export CORE_MARGIN = 0.54
@@ -36,10 +40,19 @@ export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clock tree and timing repair behind it
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export TREE_SDC_FILE = $(SDC_FILE)
+
 # Hooks
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sampler/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sampler/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/sampler/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/sampler/grid.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/sampler/stitch.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sampler/global_route.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sampler/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/sampler/clock_tree_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sampler/clock_balance.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/sampler/layer_rc.tcl

@@ -1,0 +1,259 @@
+Checks beyond sign-off
+======================
+
+Four make targets check what the sign-off command does not: the scan chains
+in simulation, the outputs after a reset from an unknown state, the size and
+keep-out targets of every level, and timing across the hierarchy. Each prints
+its progress, ends with a line ``TARGET: PASS`` or ``TARGET: FAIL (reason)``,
+and exits non-zero on a failure or on a missing input. Their files go to
+``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Run time
+   * - ``scan-sim-lane``, ``scan-sim-filter``, ``scan-sim-sampler``,
+       ``scan-sim`` for all three
+     - Writes the netlist of each level from its database, traces every chain
+       from ``scan_in`` to ``scan_out`` for its length and polarity, and
+       shifts 0011 repeated, a walking one and a walking zero through all
+       chains at once at 100 MHz with ``scan_en`` high and every functional
+       input unknown. Each output must show its input exactly a chain length
+       later, with the chain's polarity. The sampler run uses the lane and
+       filter netlists, so its 23 chains run through the partitions.
+     - 1 to 2 s a partition, 3 s for the sampler (the simulation itself about
+       1 s)
+   * - ``reset-sim``
+     - Simulates the RTL of the sampler in four states from an unknown start,
+       with both clocks running, and holds both resets low together for
+       40 ns. ``tex_ready`` must be low from the second edge after ``rst_n``
+       falls, ``pix_valid`` from the third, and ``reg_ack`` from the second
+       ``cfg_clk`` edge. After the resets ``tex_ready``, ``pix_valid``,
+       ``reg_ack`` and ``reg_rdata`` must never be unknown, and ``tex_ready``
+       must be high at the third edge. The bench then reads ``ID``, loads the
+       coefficient table and sends 16 quads, whose pixels must arrive with
+       known ``pix_data``. ``pix_data`` may be unknown only while
+       ``pix_valid`` is low, since the interface gives it no reset value.
+     - 1 s
+   * - ``targets-check``
+     - Runs the floorplan check of each level on a DEF of its database, which
+       measures utilization, the top's channels, the lanes' orientations and
+       the keep-out's blockages and top-level cells. It then counts the
+       threshold voltages of every level, finds the keep-out at a third of
+       the width and half the height of the top, looks for cells, pins,
+       supply shapes and signal wires on M1 to M6 inside it, maps it into the
+       frame of each partition that reaches into it, and looks for the same
+       shapes of the partition there. It also checks that ``u_filter`` is R0.
+     - 25 to 27 s
+   * - ``flat-timing``
+     - Reads the netlists of all three levels, links the top with its
+       hierarchy, reads each partition's parasitics at each of its instances
+       and the top's own, and times setup at SS and hold at FF in ``func``
+       mode with the top's sign-off constraints. It reports the worst path
+       across each boundary (texel distribution, configuration, lane results,
+       lane status and read data, weights and tag, filter pixels, advance and
+       the partition resets) and fails on any negative slack in the design.
+     - 7 to 9 s for both corners
+   * - ``verify``
+     - All of the above
+     - 40 s
+
+Each check takes the latest database of each level, the first of
+``final.odb``, ``routed.odb``, ``cts.odb`` and ``placed.odb`` that exists in
+``build/LEVEL/``. To check other stages, give ``CHECK_STAGES=placed``, or name
+a database with ``lane_CHECK_ODB=FILE`` (likewise ``filter_`` and
+``sampler_``). Flat timing reads the SPEF beside each database
+(``final.spef`` beside ``final.odb``) where the flow has extracted one, and
+otherwise estimates the parasitics from the placement. It propagates the
+clocks only once every level has its clock tree, since a partition's tree
+against the top's unbuffered clock nets gives no useful figure.
+
+Results
+-------
+
+Two runs decided the figures below. The placed run took
+``build/lane/placed.odb`` (17:47), ``build/filter/placed.odb`` (17:56) and
+``build/sampler/placed.odb`` (18:23), with ``CHECK_STAGES=placed``, placement
+estimates and ideal clocks. The final run took the ``final.odb`` of the lane
+(18:02), the filter (18:03) and the top (18:16), each with its extracted
+``final.spef``, and propagated clocks. Every check passed in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Filter
+     - Top
+   * - scan chains, flops each
+     - 634, 635, 634, 635
+     - 459, 460, 459, 460
+     - 759, 759 (``clk``), 83 (``cfg_clk``)
+   * - chain polarity, from ``scan_in``
+     - true, inverting, true, inverting
+     - inverting, true, inverting, true
+     - inverting, inverting, inverting
+   * - SLVT share, placed
+     - 16.4% (2,975 of 18,112)
+     - 7.2% (941 of 13,078)
+     - 2.9% (194 of 6,702)
+   * - SLVT share, final
+     - 15.7% (2,964 of 18,903)
+     - 7.9% (1,096 of 13,832)
+     - 12.0% (1,380 of 11,541)
+   * - utilization, placed and final (target within 5 points)
+     - 54.8% and 56.4% (target 54%)
+     - 59.6% and 62.5% (target 60%)
+     -
+   * - shapes on M1 to M6 in the keep-out
+     - none in any of the four copies
+     - does not reach the keep-out
+     - none
+   * - orientation in the top
+     - R0, MY, MX, R180
+     - R0
+     -
+
+The chains kept their lengths and polarities from placement to the final
+layouts, now through the clock trees. The sampler's scan run shifted 1,654
+cycles through its 23 chains and 13,591 flops. The reset run read ``ID`` as
+``43545331`` and received all 16 pixels.
+
+The SLVT share counts logic cells, flip-flops, clock gates, buffers and tie
+cells by number. Taps, fillers and decaps are left out (795, 629 and 4,386
+taps in the placed lane, filter and top), because they carry no logic and the
+flow places them in RVT. Counted in, the placed top's taps would lower its
+share from 2.9% to 1.7%. By area the final shares are 10.3%, 6.5% and 8.9%.
+
+Utilization is the floorplan checks' own figure, with fillers and decaps left
+out: the lane's cells, taps included, over the core without its SRAM column
+and blocked corner (4,926 um²), and the filter's cells without taps over its
+core (3,184 um²).
+
+The top's channels are 4.032 um between the lane columns, 4.000 um between
+the rows and 8.040 um from the lanes to the filter, within 12 um. The keep-out
+lies at (104.84, 76.13) to (124.84, 96.13) um. The drawn blockage is
+0.018 um east of that, which the floorplan check allows. The keep-out reaches
+8.0 um into each lane, x = 83.24 to 91.26 um and y = 0 to 8 um of the lane's
+own frame (83.31 um for the mirrored copies), all inside the lane's 10 um
+blocked corner. The final check covered the routed wiring of all three
+levels there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Setup at SS, placed (ps)
+     - Setup at SS, final (ps)
+     - Hold at FF, placed (ps)
+     - Hold at FF, final (ps)
+   * - texel distribution
+     - 185.9
+     - 130.2
+     - 55.6
+     - 22.2
+   * - configuration to the lanes
+     - 189.1
+     - 138.4
+     - 118.8
+     - 81.6
+   * - lane results to the filter
+     - 459.3
+     - 186.8
+     - 128.0
+     - 136.7
+   * - lane status and read data
+     - 148.0
+     - 58.4
+     - 67.2
+     - 53.3
+   * - weights and tag to the filter
+     - 616.8
+     - 550.9
+     - 54.0
+     - 48.3
+   * - filter pixels
+     - 319.6
+     - 252.8
+     - 64.5
+     - 41.6
+   * - advance
+     - 185.9
+     - 298.1
+     - 146.7
+     - 76.8
+   * - partition resets
+     - 332.7
+     - 240.3
+     - 105.0
+     - 42.7
+   * - whole design
+     - 23.7
+     - 21.0
+     - 4.1
+     - 8.1
+
+In the final run the least setup slack across a boundary is on the lanes'
+coefficient read data into the top (``u_lane1`` to ``u_config.coef_read_low``),
+and the least hold slack on the texel distribution into ``u_lane1``. The SRAMs
+have a typical view only, so every figure that includes a lane is an
+estimate. Each level's single SPEF serves both corners.
+
+A first final run failed on ``scan_out`` ports (-315.6 ps of setup) and on
+``tex_data`` inputs (-194.0 ps of hold). The script had read the constraints
+before the parasitics and without the clock-tree flag, so the port budgets
+counted from the clock port and not from the mean arrival at the registers,
+as sign-off counts them. It now reads the parasitics first and sets the flag
+when the clocks are propagated.
+
+Each check on a broken input
+----------------------------
+
+Every check was run on an input broken on purpose, once on the placed
+databases and once on the final ones, and failed both times. The table gives
+the placed run. In the final run the SLVT lane reached 86.0% and the tripled
+top wiring took the texel distribution to -415.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Broken input
+     - Result
+   * - ``scan-sim-fault``
+     - the lane netlist with the test enable of one clock gate tied low
+       (``tests/cases/scan_bad_gate_enable.py``)
+     - ``SCAN FAIL: 2315 mismatches``, unknown values on chains 0, 2 and 3
+       from cycle 634
+   * - ``reset-sim-fault``
+     - the RTL with the reset taken off ``output_valid`` in the output buffer
+       (``tests/cases/reset_bad_output_valid.patch``)
+     - ``pix_valid is x during the core reset`` from 22.6 ns,
+       ``RESET FAIL: 44 errors``
+   * - ``targets-check-fault``
+     - a lane with a third of its instances swapped to SLVT, and a lane with an
+       M3 wire in its blocked corner (``tests/cases/targets_bad_slvt.tcl``,
+       ``tests/cases/targets_bad_keepout.tcl``)
+     - ``SLVT is 51.2% of the cells of lane, over 28%``, and ``wire of
+       keepout_fault on M3 lies in the keep-out`` at each of the four lanes
+   * - ``flat-timing-fault``
+     - the top's parasitics with every capacitance tripled
+       (``tests/cases/flat_bad_parasitics.py``)
+     - texel distribution -408.3 ps, ``Flat timing: setup FAIL``
+
+``verify-faults`` runs all four. The broken output buffer heals once the
+reset ends, so it is the check during the reset, which the interface
+specifies, that finds it.
+
+Not run
+-------
+
+- No combined IR-drop check of the levels.
+- Flat timing reads one SPEF for each level at both corners, as the flow
+  extracts it, and no corner of its own for hold.
+- The reset run holds both resets together once. It does not apply each reset
+  alone or start from a random state, which the testbench covers.
+- The scan run shifts only. It does not capture, and it drives both clocks
+  from one source, which is right only because no chain mixes the clocks.
