@@ -39,3 +39,13 @@ input_ns = [0.0, 0.706]
 output_ns = [0.0, 0.706]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "constant_output"
+names = ["pixel_data[48]", "pixel_data[49]", "pixel_data[50]", "pixel_data[51]", "pixel_data[52]", "pixel_data[53]", "pixel_data[54]", "pixel_data[55]", "pixel_data[56]", "pixel_data[57]", "pixel_data[58]", "pixel_data[59]", "pixel_data[60]", "pixel_data[61]", "pixel_data[62]", "pixel_data[63]"]
+reason = "alpha is always 1.0 (16'h3C00), as the pixel format defines it"
+
+[[allow]]
+what = "unread_input"
+names = ["linear0_data[15]", "linear0_data[31]", "linear0_data[47]", "linear1_data[15]", "linear1_data[31]", "linear1_data[47]", "linear2_data[15]", "linear2_data[31]", "linear2_data[47]", "linear3_data[15]", "linear3_data[31]", "linear3_data[47]"]
+reason = "the FP16 sign bits of the lane results, which are never negative, since a lane clamps results of zero and below to +0"
