@@ -16,3 +16,15 @@ include $(filter-out flow/settings.mk flow/stages.mk,$(sort $(wildcard flow/*.mk
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# Whole sign-off of every level from its final layout, partitions first, then the project's own checks
+SIGNOFF_LEVELS := lane filter sampler
+.PHONY: signoff
+signoff: final-lane final-filter final-sampler views-lane views-filter
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "Sign-off of $$level"; \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) verify || status=1; \
+	exit $$status
