@@ -165,6 +165,96 @@ a working tree whose changes that commit then took in.
      - 0
      - 0
      - 2,009
+   * - sampler-5
+     - working tree
+     - sampler
+     - clock tree, partitions unbalanced
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not routed
+     - not reported
+   * - sampler-6
+     - working tree
+     - sampler
+     - final database and GDS, partitions late
+     - 0 (+56.9 worst)
+     - 0
+     - +8.8 (FF)
+     - 2
+     - 0
+     - not recorded
+   * - sampler-7
+     - working tree
+     - sampler
+     - final database and GDS, shift hold failed
+     - 0 (+57.7 worst)
+     - 0
+     - +10.0 (FF)
+     - 0, 1 after repair
+     - 0
+     - not recorded
+   * - sampler-8
+     - working tree
+     - sampler
+     - final database and GDS, lane 3 early
+     - 0 (+43.8 worst)
+     - 0
+     - +5.8 (FF)
+     - 1
+     - 0
+     - not recorded
+   * - sampler-9
+     - working tree
+     - sampler
+     - final database and GDS, overflow
+     - 0 (+19.2 worst)
+     - 0
+     - +9.4 (FF)
+     - 3
+     - 0
+     - not recorded
+   * - sampler-10
+     - working tree
+     - sampler
+     - final database and GDS, drop 4.9%
+     - 0 (+43.2 worst)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 31,700
+   * - sampler-11
+     - working tree
+     - sampler
+     - final database and GDS, V6 spacing
+     - 0 (+44.5 worst)
+     - 0
+     - +4.0 (FF)
+     - 3
+     - 0
+     - 31,747
+   * - sampler-12
+     - working tree
+     - sampler
+     - final database and GDS, overflow
+     - 0 (+9.2 worst)
+     - 0
+     - +6.9 (FF)
+     - 3
+     - 0
+     - 31,727
+   * - sampler-13
+     - working tree
+     - sampler
+     - final database and GDS, partitions merged
+     - 0 (+60.2 worst)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 31,697
 
 Records
 -------
@@ -174,3 +264,4 @@ Records
 - ``sampler_placement.rst``: runs filter-1, sampler-0 to sampler-4 and all-5.
 - ``lane_route.rst``: run lane-4.
 - ``filter_route.rst``: runs filter-2 to filter-4.
+- ``sampler_route.rst``: runs sampler-5 to sampler-13.

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 set root_load [lindex [$port_net getITerms] 0]
 set root_pin [[$root_load getInst] getName]/[[$root_load getMTerm] getName]
+
 # Build the partition chains and pads in LVT, so that the trim on the routed wires can step each cell either way
 set clock_buffer BUFx12f_ASAP7_75t_L
 set pad_buffer BUFx2_ASAP7_75t_L
@@ -45,7 +46,8 @@ insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $::partition_clock
   -location [list $port_x [expr {$port_y - 6}]] -buffer_name clock_partition_root -net_name clock_partition_root
 
 # Lead each pin through buffers along the strips and the channel east of the lanes, none over 100 um apart.
-# The south row of lanes has its pins on the south strip.
+# The south row of lanes has its pins on the south strip. Keep the buffers 6 um off the lanes' pin rows:
+# at 3 um they crowded the texel wires there, and global routing overflowed.
 set channel_x [expr {[microns [[[$block findInst u_lane1] getBBox] xMax]] + 4}]
 foreach pin $::partition_clock_pins {
   set inst [$block findInst [file dirname $pin]]
@@ -53,9 +55,9 @@ foreach pin $::partition_clock_pins {
   lassign [center [[$inst findITerm clk] getBBox]] pin_x pin_y
   set box [$inst getBBox]
   if {$pin_y > [microns [$box yMax]] - 1} {
-    set side_y [expr {$pin_y + 3}]
+    set side_y [expr {$pin_y + 6}]
   } elseif {$pin_y < [microns [$box yMin]] + 1} {
-    set side_y [expr {$pin_y - 3}]
+    set side_y [expr {$pin_y - 6}]
   } else {
     set side_y $pin_y
   }
@@ -102,6 +104,8 @@ foreach pin $::partition_clock_pins {
 }
 set top [register_mean]
 puts [format "Partition clocks: top registers at %.1f ps, latest partition at %.1f ps" $top $latest]
+
+# Pad the top's tree at its root
 set step 20.0
 set index 0
 while {$latest - $top > $step / 2 && $index < 30} {
@@ -120,6 +124,8 @@ if {$index > 0} {
   set top [register_mean]
 }
 puts [format "Partition clocks: top registers at %.1f ps behind %d pad buffers" $top $index]
+
+# Pad each partition at its pin, each pad a row further from the pin than the last
 foreach pin $::partition_clock_pins {
   set name [file dirname $pin]
   set step 20.0
@@ -141,6 +147,8 @@ foreach pin $::partition_clock_pins {
   puts [format "Partition clocks: %s at %.1f ps, its registers at %.1f ps, %+.1f ps from the top's, %d pad buffers" \
     $pin [arrival $pin] [partition_mean $pin] [expr {[partition_mean $pin] - $top}] $index]
 }
+
+# Keep repair off the chains and pads
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
