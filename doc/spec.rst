@@ -338,11 +338,11 @@ height.
    * - Item
      - Value
    * - cell area with scan flip-flops
-     - 2,655 um²
+     - 2,659 um²
    * - core
-     - 88.99 x 71.28 um
+     - 89.10 x 71.28 um
    * - die
-     - 91.15 x 73.44 um (6,694 um²)
+     - 91.26 x 73.44 um (6,702 um²)
    * - SRAMs
      - x 1.08 um; y 1.10, 24.86 and 48.62 um; MY
    * - corner blockage
@@ -372,8 +372,8 @@ The height is two lanes, the 4 um channel between them and two 10 um pin
 strips, rounded up to an even number of rows: 171.18 um of core and
 172.26 um of die. The width is twice the height, 344.52 um, and the die area
 is 59,347 um². The keep-out then lies at (104.86, 76.13) to (124.86, 96.13),
-the lane cluster spans x = 21.7 to 212.0 um, and the filter stands 8 um east
-of it, centred on the midline. This leaves a west strip of 21.7 um for the
+the lane cluster spans x = 21.6 to 208.2 um, and the filter stands 8 um east
+of it, centred on the midline. This leaves a west strip of 21.6 um for the
 register block and the scan and test pins, and 71 um east of the filter.
 
 .. list-table::
@@ -383,19 +383,19 @@ register block and the scan and test pins, and 71 um east of the filter.
      - Lower left (um)
      - Orientation
    * - ``u_lane0``
-     - (21.74, 88.13)
+     - (21.60, 88.13)
      - R0
    * - ``u_lane1``
-     - (116.90, 88.13)
+     - (116.89, 88.13)
      - MY
    * - ``u_lane2``
-     - (21.74, 10.69)
+     - (21.60, 10.69)
      - MX
    * - ``u_lane3``
-     - (116.90, 10.69)
+     - (116.89, 10.69)
      - R180
    * - ``u_filter``
-     - (216.10, 57.38)
+     - (216.19, 57.38)
      - R0
 
 The channels are 4.0 um between the lanes and 8.0 um from the lanes to the
@@ -414,6 +414,24 @@ pins. The top has a mesh on M8 and M9, joined to the partitions' M6 pins
 through M7, and kept out of the keep-out below M7. Of the 3% IR-drop limit
 per rail, the top takes 2.4% and each partition 0.6%, since the top's feed
 from the bumps dominates.
+
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds its own tree from its clock pin. In the lane the three
+SRAM clock pins, each behind its own clock gate, stay on the register tree
+and arrive within 2.5 ps of the latest register. In the filter the tree
+builder copies each stage's clock gate down to its leaf clusters, because the
+first stage's gate takes its enable straight from an input pin and needs
+its gated clock late. The routed lane's registers arrive 210 ps after its
+clock pin at SS and 111 ps at FF, and the filter's 155 ps and 86 ps.
+
+The top builds its tree for its own registers alone. Each partition clock
+pin hangs on a chain of its own from a root buffer beside the clock port,
+and the chains are trimmed after routing until each partition's registers
+reach the same mean arrival as the top's within 2 ps at SS. Registers on
+both sides of every boundary therefore see the same mean arrival, which the
+port budgets assume. The configuration clock serves only the west strip.
 
 Partition budgets
 -----------------

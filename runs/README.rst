@@ -126,7 +126,7 @@ a working tree whose changes that commit then took in.
      - not routed
      - 3,785; 1,938; 31,384
    * - lane-4
-     - working tree
+     - before b328bc6
      - lane
      - final database, GDS and views
      - 0 (+21.2 worst)
@@ -136,7 +136,7 @@ a working tree whose changes that commit then took in.
      - 0
      - 3,862
    * - filter-2
-     - working tree
+     - before b328bc6
      - filter
      - final database, setup failed
      - -54.5
@@ -146,7 +146,7 @@ a working tree whose changes that commit then took in.
      - 0
      - 2,009
    * - filter-3
-     - working tree
+     - before b328bc6
      - filter
      - final database, setup failed
      - -27.3
@@ -156,7 +156,7 @@ a working tree whose changes that commit then took in.
      - 0
      - 2,006
    * - filter-4
-     - working tree
+     - before b328bc6
      - filter
      - final database, GDS and views
      - 0 (+15.7 worst)
@@ -166,7 +166,7 @@ a working tree whose changes that commit then took in.
      - 0
      - 2,009
    * - sampler-5
-     - working tree
+     - before 049ad75
      - sampler
      - clock tree, partitions unbalanced
      - not reported
@@ -176,7 +176,7 @@ a working tree whose changes that commit then took in.
      - not routed
      - not reported
    * - sampler-6
-     - working tree
+     - before 049ad75
      - sampler
      - final database and GDS, partitions late
      - 0 (+56.9 worst)
@@ -186,7 +186,7 @@ a working tree whose changes that commit then took in.
      - 0
      - not recorded
    * - sampler-7
-     - working tree
+     - before 049ad75
      - sampler
      - final database and GDS, shift hold failed
      - 0 (+57.7 worst)
@@ -196,7 +196,7 @@ a working tree whose changes that commit then took in.
      - 0
      - not recorded
    * - sampler-8
-     - working tree
+     - before 049ad75
      - sampler
      - final database and GDS, lane 3 early
      - 0 (+43.8 worst)
@@ -206,7 +206,7 @@ a working tree whose changes that commit then took in.
      - 0
      - not recorded
    * - sampler-9
-     - working tree
+     - before 049ad75
      - sampler
      - final database and GDS, overflow
      - 0 (+19.2 worst)
@@ -216,7 +216,7 @@ a working tree whose changes that commit then took in.
      - 0
      - not recorded
    * - sampler-10
-     - working tree
+     - before 049ad75
      - sampler
      - final database and GDS, drop 4.9%
      - 0 (+43.2 worst)
@@ -226,7 +226,7 @@ a working tree whose changes that commit then took in.
      - 0
      - 31,700
    * - sampler-11
-     - working tree
+     - before 049ad75
      - sampler
      - final database and GDS, V6 spacing
      - 0 (+44.5 worst)
@@ -236,7 +236,7 @@ a working tree whose changes that commit then took in.
      - 0
      - 31,747
    * - sampler-12
-     - working tree
+     - before 049ad75
      - sampler
      - final database and GDS, overflow
      - 0 (+9.2 worst)
@@ -246,7 +246,7 @@ a working tree whose changes that commit then took in.
      - 0
      - 31,727
    * - sampler-13
-     - working tree
+     - 049ad75
      - sampler
      - final database and GDS, partitions merged
      - 0 (+60.2 worst)
@@ -265,3 +265,6 @@ Records
 - ``lane_route.rst``: run lane-4.
 - ``filter_route.rst``: runs filter-2 to filter-4.
 - ``sampler_route.rst``: runs sampler-5 to sampler-13.
+- ``signoff.rst``: the whole sign-off runs of every level.
+- ``own_checks.rst``: the project's own checks beyond sign-off.
+- ``function.rst``: benches, coverage and mutants.

@@ -257,3 +257,46 @@ Not run
   alone or start from a random state, which the testbench covers.
 - The scan run shifts only. It does not capture, and it drives both clocks
   from one source, which is right only because no chain mixes the clocks.
+
+Run on the signed-off layouts
+-----------------------------
+
+``make verify`` ran again at 20:05 on the final databases of commit 049ad75
+(the top of run sampler-13), each with its extracted SPEF and propagated
+clocks, and every check passed in 49 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Filter
+     - Top
+   * - SLVT share (taps, fillers and decaps left out)
+     - 15.7% of 18,903
+     - 7.9% of 13,832
+     - 12.6% of 11,546
+   * - utilization of the free core
+     - 56.4%
+     - 62.5%
+     -
+   * - channels
+     -
+     -
+     - 4.03 um and 4.00 um between lanes, 8.04 um to the filter
+   * - keep-out shapes on M1 to M6
+     - none in any copy
+     -
+     - none
+
+Flat timing across the hierarchy, worst slack by boundary (ps)::
+
+    Worst setup slack of the whole design 21.1 ps
+    Worst hold slack of the whole design 6.1 ps
+    Boundary lane status and read data   setup slack 66.9 ps, hold slack 63.1 ps
+    Boundary configuration to the lanes  setup slack 117.5 ps
+    Boundary texel distribution          setup slack 132.0 ps, hold slack 26.6 ps
+    Boundary filter pixels               hold slack 45.5 ps
+
+The figures that include a lane rest on the SRAM's typical-only view and are
+estimates.

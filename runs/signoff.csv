@@ -28,3 +28,21 @@ lane,setup_slack_ns,0.026874
 lane,synth_cells,17046
 lane,timed_endpoints,10920
 lane,wire_length_um,98359.1
+sampler,bench_cycles,22087
+sampler,bench_latency_cycles,23
+sampler,bench_pixels_per_cycle,1
+sampler,bench_workload_end_ns,20746.3
+sampler,bench_workload_start_ns,16865.9
+sampler,cell_area_um2,1453.23
+sampler,core_area_um2,58790.1
+sampler,die_area_um2,59347
+sampler,excepted_endpoints,304
+sampler,exceptions,11
+sampler,hold_slack_ns,0.006576
+sampler,max_delays_ns,15.941
+sampler,period_ns,0.941
+sampler,power_mw,103.127
+sampler,setup_slack_ns,0.065808
+sampler,synth_cells,3827
+sampler,timed_endpoints,8216
+sampler,wire_length_um,195092
