@@ -55,7 +55,8 @@ column names the test or run that covers each finding. Bench runs are named
        bits.
      - ``sampler:formats``, ``lane:wrap``, ``lane:exact``; the netlist check
        of the result register after synthesis and placement
-       (``tests/check_result_register.py``, in CI)
+       (``tests/check_result_register.py``, in CI) and in the final netlist
+       (``make result-register``)
    * - R5
      - high
      - 10-bit narrow code Y 237, Cb 512, Cr 392 with BT.2020 gives an exact R'
@@ -87,8 +88,8 @@ column names the test or run that covers each finding. Bench runs are named
        clock to a 5 ns clock with no common edge.
      - A 32-bit ``cfg_clk`` read data register, loaded when the synchronized
        acknowledge rises, drives ``reg_rdata``.
-     - sign-off ``crossings`` and ``constrained`` at the top, not yet run on
-       a routed top
+     - sign-off ``crossings`` and ``constrained`` at the top, both passed on
+       the routed top (``runs/signoff.rst``)
    * - R9
      - medium
      - Hold repair on ``addr_in`` (50 ps SRAM hold, short configuration leg)
@@ -97,15 +98,16 @@ column names the test or run that covers each finding. Bench runs are named
      - The reserve is measured on the routed, hold-repaired and extracted
        lane, and the configuration leg and curve select come from registers
        ahead of the address mux.
-     - the lane SDC bounds every SRAM address at the period less 120 ps;
-       the bound's slack after placement is in ``runs/lane_placement.rst``,
-       and the routed lane's is still to come
+     - the lane SDC bounds every SRAM address at the period less 120 ps,
+       and the routed, hold-repaired and extracted lane meets the bound with
+       98.2 ps to spare (``runs/lane_route.rst``)
    * - R10
      - medium
      - A bump fed as one point drops 2.1 to 2.6% at the top, over a 2% share.
      - The drop is split 2.4% at the top and 0.6% in each partition, and each
        bump is fed as several points across its pad.
-     - sign-off ``ir`` at each level, not yet run
+     - sign-off ``ir`` at each level (2.32%, 0.48% and 0.32% on VDD) and
+       ``make ir-total`` for the sum (2.80%)
    * - S1
      - high
      - A reset synchronizer that asserts asynchronously feeds synchronous

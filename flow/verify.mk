@@ -236,6 +236,24 @@ flat-timing-fault: flat-inputs
 	@echo "$@: PASS (the heavy wiring failed flat timing)"
 
 # Every check and every fault
+# Combined IR drop per rail, the top's worst plus the worst partition's, from the sign-off reports
+IR_REPORTS := $(foreach level,sampler lane filter,$(BUILD)/signoff/$(level)/report.json)
+.PHONY: ir-total ir-total-fault
+ir-total:
+	$(call require,$(IR_REPORTS))
+	python3 tests/check_ir_total.py $(IR_REPORTS) $(call or-fail,combined drop over 3%)
+	@echo "$@: PASS"
+ir-total-fault:
+	! python3 tests/check_ir_total.py tests/cases/ir_bad_report.json $(BUILD)/signoff/lane/report.json $(call or-fail,a drop of 3.08% passed)
+	@echo "$@: PASS"
+
+# Full-width matrix result register and flags in the lane's final netlist
+.PHONY: result-register
+result-register:
+	$(call require,$(BUILD)/lane/final.v)
+	python3 tests/check_result_register.py $(BUILD)/lane/final.v $(call or-fail,result register bits missing)
+	@echo "$@: PASS"
+
 .PHONY: verify verify-faults
-verify: scan-sim reset-sim targets-check flat-timing
-verify-faults: scan-sim-fault reset-sim-fault targets-check-fault flat-timing-fault
+verify: scan-sim reset-sim targets-check flat-timing ir-total result-register
+verify-faults: scan-sim-fault reset-sim-fault targets-check-fault flat-timing-fault ir-total-fault

@@ -300,3 +300,20 @@ Flat timing across the hierarchy, worst slack by boundary (ps)::
 
 The figures that include a lane rest on the SRAM's typical-only view and are
 estimates.
+
+Two more checks joined ``make verify`` after that run, and both passed on
+the same layouts and sign-off reports:
+
+- ``ir-total`` adds the top's worst drop to the worst partition's, rail by
+  rail, against the 3% of the specification, since the drops of the levels
+  add::
+
+      VDD: top 2.322% + partition 0.478% (lane) = 2.801%, limit 3.0%, ok
+      VSS: top 1.747% + partition 0.476% (lane) = 2.223%, limit 3.0%, ok
+
+  It fails on ``tests/cases/ir_bad_report.json``, a top report with 2.6%
+  on VDD (3.08% in all).
+- ``result-register`` checks that all 81 bits of the lane's full-width matrix
+  result register and its three flags survive in the final netlist, and that
+  each drives logic. CI runs the same check on the synthesized and placed
+  netlists, and on a netlist with one bit removed, which it fails.
