@@ -93,6 +93,55 @@ and ``COMMIT``. The table that the model generates is
 ``tests/cases/coefficient_table.hex``. A core reset keeps the SRAM contents,
 so you need not load them again after one.
 
+Hand-off views
+--------------
+
+``make handoff`` collects the views of each level from its final layout into
+``build/handoff/LEVEL/``, where LEVEL is ``sampler`` for the block and
+``lane`` or ``filter`` for a partition. Like the other targets, it first
+brings each final layout up to date. Take the ``sampler`` folder for the
+chip. The top's GDS already holds the merged
+partitions, and the partition folders are there for timing the top's netlist
+down through the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the final layout
+   * - ``LEVEL.lef``
+     - the abstract, with the pins and the blocked layers
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - the timing model at the SS, TT and FF corners
+   * - ``LEVEL.v``
+     - the final netlist
+   * - ``LEVEL.spef``
+     - the parasitics extracted from the final layout
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode
+
+Each Liberty view is written in a session of its own from the routed layout
+and its extracted parasitics, in functional mode and without the input
+driving cell, so that the drive you give the ports is not counted twice. The
+top's views load the partitions' views of the same corner. ``test_mode`` has
+no arcs, because the constraints hold it low, and neither has
+``pix_data[63:48]``, which is constant. The models leave out the
+exceptions that name an end point, such as the bound on each reset into its
+synchronizer, so their arcs can be tighter than the block's own timing.
+
+Each SDC is the level's constraints file with a first line that sets
+``SIGNOFF_MODE`` to its mode, so you read one file for one mode. It takes the
+reference of the port budgets from the procedures of the sign-off tool's SDC
+support, which the file sources, so read it where those procedures are
+available.
+
+``make handoff`` ends by checking that every file is present and not empty,
+and that each Liberty view of the top has both clock pins and the arcs of
+the texel, pixel and register ports. ``make handoff-check
+HANDOFF_CHECK_DIR=folder`` runs the same check on a copy you received.
+
 Known limits of this version
 ----------------------------
 
