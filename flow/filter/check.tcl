@@ -68,9 +68,9 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set tolerance 5.0
-puts [format "Check: utilization %.1f%% of %.0f um2, target %s%% within %.0f points" $utilization $core_area $::env(CORE_UTILIZATION) $tolerance]
-if {abs($utilization - $::env(CORE_UTILIZATION)) > $tolerance} {
-  fail [format "utilization %.1f%% is off the target %s%%" $utilization $::env(CORE_UTILIZATION)]
+puts [format "Check: utilization %.1f%% of %.0f um2, target %s%% within %.0f points" $utilization $core_area $::env(UTILIZATION_TARGET) $tolerance]
+if {abs($utilization - $::env(UTILIZATION_TARGET)) > $tolerance} {
+  fail [format "utilization %.1f%% is off the target %s%%" $utilization $::env(UTILIZATION_TARGET)]
 }
 
 # Pin sides: lanes 0 and 1, control and scan on the north edge, lanes 2 and 3 and the pixel on the south edge

@@ -13,9 +13,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# Outline
-export CORE_UTILIZATION = 60
-export CORE_ASPECT_RATIO = 1
+# Outline, fixed at RTL freeze from the utilization target (see the specification's floorplan section)
+export DIE_AREA = 0 0 57.510 57.510
+export CORE_AREA = 0.540 0.540 56.970 56.970
+export UTILIZATION_TARGET = 60
 export CORE_MARGIN = 0.54
 export SCAN_CHAINS = 4
 

@@ -15,9 +15,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_1
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# Outline
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.763
+# Outline, fixed at RTL freeze from the utilization target (see the specification's floorplan section)
+export DIE_AREA = 0 0 91.260 73.440
+export CORE_AREA = 1.080 1.080 90.180 72.360
+export UTILIZATION_TARGET = 54
 export CORE_MARGIN = 1.08
 export CORNER_BLOCKAGE_SIZE = 10
 export MACRO_ROWS_HALO_X = 2.16

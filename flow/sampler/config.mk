@@ -17,7 +17,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_BUILD)/lane/views/lane_
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_BUILD)/lane/views/lane_fast.lib $(PARTITION_BUILD)/filter/views/filter_fast.lib
 export ADDITIONAL_GDS = $(PARTITION_BUILD)/lane/final.gds $(PARTITION_BUILD)/filter/final.gds
 
-# Outline
+# Outline, fixed at RTL freeze around the lane cluster (see the specification's floorplan section)
+export DIE_AREA = 0 0 344.520 172.260
+export CORE_AREA = 0.540 0.540 343.980 171.720
 export CORE_MARGIN = 0.54
 export LANE_CHANNEL = 4
 export STRIP_HEIGHT = 10

@@ -1,18 +1,10 @@
-# Sampler outline
+# Sampler outline report
 
 source [file join [file dirname [info script]] ../scripts/scan_cells.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-foreach library [$db getLibs] {
-  set found [$library findSite $::env(PLACE_SITE)]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Read the partitions' sizes from their views
 set lane [$db findMaster lane]
@@ -40,15 +32,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Stack two lanes and their channel between the north and south strips, and make the die twice as wide as tall
+# Check that two lanes, their channel and the north and south strips fit the fixed height
 set channel $::env(LANE_CHANNEL)
 set strip $::env(STRIP_HEIGHT)
 set margin $::env(CORE_MARGIN)
-set rows [expr {int(ceil((2 * $lane_height + $channel + 2 * $strip) / $row_height / 2.0)) * 2}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {2 * $die_height}]
-set core_width [expr {$die_width - 2 * $margin}]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set needed_height [expr {2 * $lane_height + $channel + 2 * $strip}]
+if {$core_height < $needed_height} {
+  error [format "Outline: core height %.2f um, two lanes with channel and strips need %.2f um" $core_height $needed_height]
+}
 
 # Check what the keep-out's position leaves west and east of the cluster
 set cluster_west [expr {$die_width / 3 - $channel / 2 - $lane_width}]
@@ -58,9 +53,6 @@ if {$cluster_west < 10 || $east_after_filter < 10} {
   error [format "Outline: %.1f um west of the cluster and %.1f um east of the filter, 10 um needed" $cluster_west $east_after_filter]
 }
 set free_area [expr {$core_width * $core_height - $partition_area - 2 * $::env(KEEPOUT_SIZE) * $channel}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
 puts [format "Outline: lane %.3f x %.3f um, filter %.3f x %.3f um, die %.3f x %.3f um, core %.3f x %.3f um" \
   $lane_width $lane_height $filter_width $filter_height $die_width $die_height $core_width $core_height]

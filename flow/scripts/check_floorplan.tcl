@@ -141,9 +141,9 @@ set core_height [expr {[$die dy] / double($dbu) - 2 * $::env(CORE_MARGIN)}]
 set free_area [expr {$core_width * $core_height - $macro_area - $corner_in_core}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set tolerance 5.0
-puts [format "Check: utilization %.1f%% of %.0f um2, target %s%% within %.0f points" $utilization $free_area $::env(CORE_UTILIZATION) $tolerance]
-if {abs($utilization - $::env(CORE_UTILIZATION)) > $tolerance} {
-  fail [format "utilization %.1f%% is off the target %s%%" $utilization $::env(CORE_UTILIZATION)]
+puts [format "Check: utilization %.1f%% of %.0f um2, target %s%% within %.0f points" $utilization $free_area $::env(UTILIZATION_TARGET) $tolerance]
+if {abs($utilization - $::env(UTILIZATION_TARGET)) > $tolerance} {
+  fail [format "utilization %.1f%% is off the target %s%%" $utilization $::env(UTILIZATION_TARGET)]
 }
 
 # Scan chains, traced through buffers and inverters from each scan_in port
