@@ -19,10 +19,12 @@ define run-corner-report
 endef
 
 # Stages of one partition: $(call partition-stages,name,prefix of its settings)
+# The flow runs its steps in order, since a step's side files have no rule of their own, so its make
+# gets one job even where the levels are built side by side.
 define partition-stages
 $(1)_BUILD := $(BUILD)/$(1)
 $(1)_RESULTS := $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base
-$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(1)_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD)/$(1)) \
 	PROJECT_ROOT=$(CURDIR) OPENROAD_EXE=$(FLOW_ROUTER) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth.v) \
