@@ -197,13 +197,19 @@ define level-parasitics
 	@echo "Parasitics of $(1): $(or $($(1)_CHECK_SPEF),estimated from $($(1)_CHECK_ODB))"
 endef
 
-# Flat timing session: $(call flat-session,check,corner,liberty,folder,top parasitics,log suffix)
+# Flat timing session: $(call flat-session,check,corner,liberty,folder,top parasitics,log suffix,mode)
 define flat-session
-	SIGNOFF_MODE=func FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY='$(3) $(SRAM_LIBERTY)' FLAT_TOP=sampler \
+	SIGNOFF_MODE=$(7) FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY='$(3) $(SRAM_LIBERTY)' FLAT_TOP=sampler \
 	FLAT_NETLISTS='$(foreach level,$(LEVELS),$(4)/$(level).v)' FLAT_SDC=$(SAMPLER_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	FLAT_PARASITICS='$(foreach instance,$(FLAT_INSTANCES),$(instance) $(4)/$(patsubst u_%,%,$(instance:u_lane%=u_lane)).spef) top $(5)' \
-	$(call run-router,flow/scripts/flat_timing.tcl,$(4)/flat_$(1)$(6).txt)
+	$(call run-router,flow/scripts/flat_timing.tcl,$(4)/flat_$(7)_$(2)_$(1)$(6).txt)
 endef
+
+# Setup and hold in both modes at both corners, each in a session of its own
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_CHECKS := setup hold
+flat-liberty = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(FAST_LIBERTY))
 
 # Netlists and parasitics of every level
 .PHONY: flat-inputs flat-timing flat-timing-fault
@@ -215,13 +221,17 @@ flat-inputs:
 	$(call level-parasitics,filter,$(FILTER_LIBERTY),$(CHECKS)/flat)
 	$(call level-parasitics,sampler,$(SAMPLER_LIBERTY),$(CHECKS)/flat)
 
-# Run both corners before failing, so that each reports
+# Run every session before failing, so that each reports, then gather the boundary lines
 flat-timing: flat-inputs
 	@rm -f $(CHECKS)/flat/*.failed
-	@$(call flat-session,setup,slow,$(SLOW_LIBERTY),$(CHECKS)/flat,$(CHECKS)/flat/sampler.spef) \
-	  || touch $(CHECKS)/flat/setup.failed
-	@$(call flat-session,hold,fast,$(FAST_LIBERTY),$(CHECKS)/flat,$(CHECKS)/flat/sampler.spef) \
-	  || touch $(CHECKS)/flat/hold.failed
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach check,$(FLAT_CHECKS),\
+	@$(call flat-session,$(check),$(corner),$(call flat-liberty,$(corner)),$(CHECKS)/flat,$(CHECKS)/flat/sampler.spef,,$(mode)) \
+	  || touch $(CHECKS)/flat/$(mode)_$(corner)_$(check).failed$(newline))))
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do for check in $(FLAT_CHECKS); do \
+	  log=$(CHECKS)/flat/flat_$${mode}_$${corner}_$${check}.txt; \
+	  grep -q "^Flat timing: $$check $$mode $$corner \(PASS\|FAIL\)" $$log || touch $(CHECKS)/flat/$${mode}_$${corner}_$${check}.failed; \
+	  grep -h -E '^(Boundary|Gate|Worst) ' $$log; \
+	done; done; done | tee $(CHECKS)/flat/summary.txt
 	$(call stop-timer,$(CHECKS)/flat,Flat timing of $(foreach level,$(LEVELS),$($(level)_CHECK_ODB)) with $(FLAT_CLOCKS) clocks)
 	@failed=$$(cd $(CHECKS)/flat && ls *.failed 2> /dev/null | sed 's/\.failed//'); \
 	if [ -n "$$failed" ]; then echo "$@: FAIL ($$(echo $$failed))"; exit 1; fi
@@ -231,8 +241,8 @@ flat-timing: flat-inputs
 flat-timing-fault: flat-inputs
 	@python3 tests/cases/flat_bad_parasitics.py $(CHECKS)/flat/sampler.spef $(CHECKS)/flat/sampler_bad.spef
 	@echo "Flat setup with the heavy top wiring, which must fail"
-	@! $(call flat-session,setup,slow,$(SLOW_LIBERTY),$(CHECKS)/flat,$(CHECKS)/flat/sampler_bad.spef,_fault)
-	@grep -q "Flat timing: setup FAIL" $(CHECKS)/flat/flat_setup_fault.txt $(call or-fail,the heavy wiring was not caught)
+	@! $(call flat-session,setup,slow,$(SLOW_LIBERTY),$(CHECKS)/flat,$(CHECKS)/flat/sampler_bad.spef,_fault,func)
+	@grep -q "Flat timing: setup func slow FAIL" $(CHECKS)/flat/flat_func_slow_setup_fault.txt $(call or-fail,the heavy wiring was not caught)
 	@echo "$@: PASS (the heavy wiring failed flat timing)"
 
 # Every check and every fault

@@ -1,8 +1,10 @@
 # Flat timing across the hierarchy
 
 set check $::env(FLAT_CHECK)
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(FLAT_CORNER)
 set path_delay [expr {$check eq "setup" ? "max" : "min"}]
-puts "Flat timing: $check at the $::env(FLAT_CORNER) corner"
+puts "Flat timing: $check at the $corner corner in $mode mode"
 
 # Design from every level's netlist, linked with its hierarchy
 foreach library $::env(FLAT_LIBERTY) {
@@ -51,6 +53,12 @@ set boundaries {
   "partition resets" {u_lane*/rst_n u_filter/rst_n}
 }
 
+# The chains cross each boundary only while they shift
+if {$mode eq "shift"} {
+  lappend boundaries "scan chains into the partitions" {u_lane*/scan_in* u_filter/scan_in*}
+  lappend boundaries "scan chains out of the partitions" {u_lane*/scan_out* u_filter/scan_out*}
+}
+
 # Return the path of least slack among paths
 proc worst_path {paths} {
   set worst ""
@@ -77,12 +85,29 @@ foreach {name patterns} $boundaries {
     continue
   }
   set slack [get_property $path slack]
-  puts [format "Boundary %-32s %s slack %8.1f ps, %s to %s" $name $check $slack \
+  puts [format "Boundary %-34s %-5s %-4s %s slack %8.1f ps, %s to %s" $name $mode $corner $check $slack \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   if {$slack < 0} {
     incr failures
     puts "\n== $name"
     report_checks -path_delay $path_delay -through $pins -group_path_count 1 -digits 1 -fields {slew cap fanout}
+  }
+}
+
+# Enable of the filter's first-stage clock gate and its copies, which comes straight from an input pin
+set gate_pins [get_pins -quiet {u_filter/*g_stage_gate?1?*u_icg/ENA}]
+if {[llength $gate_pins] == 0} {
+  puts "FAIL: no enable pins of the filter's first-stage clock gate"
+  incr failures
+} else {
+  set path [worst_path [find_timing_paths -path_delay $path_delay -through $gate_pins -group_path_count 1]]
+  if {$path ne ""} {
+    puts [format "Gate %-38s %-5s %-4s %s slack %8.1f ps over %d enable pins, %s to %s" "filter first-stage clock gate" \
+      $mode $corner $check [get_property $path slack] [llength $gate_pins] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  } else {
+    puts [format "Gate %-38s %-5s %-4s %s no timed path over %d enable pins" "filter first-stage clock gate" \
+      $mode $corner $check [llength $gate_pins]]
   }
 }
 
@@ -93,12 +118,12 @@ if {$path eq ""} {
   exit 1
 }
 set worst [get_property $path slack]
-puts [format "Worst %s slack of the whole design %.1f ps" $check $worst]
+puts [format "Worst %s slack of the whole design %.1f ps in %s mode at the %s corner" $check $worst $mode $corner]
 if {$worst < 0} {
   incr failures
 }
 if {$failures > 0} {
-  puts "Flat timing: $check FAIL"
+  puts "Flat timing: $check $mode $corner FAIL"
   exit 1
 }
-puts "Flat timing: $check PASS"
+puts "Flat timing: $check $mode $corner PASS"
