@@ -258,14 +258,52 @@ fits this width without overflow.
 Out-of-range status
 ~~~~~~~~~~~~~~~~~~~
 
-A result with ``r[i] < 0`` or ``r[i] >= 2^20`` (R', G' or B' outside 0 to 1)
-sets the sticky out-of-range flag of that lane and channel in ``STATUS``.
+A result with ``r[i] < 0`` or ``r[i] >= 2^20`` (R', G' or B' outside the
+range ``0 <= r[i] < 2^20``) sets the sticky out-of-range flag of that lane and
+channel in ``STATUS``. A flag is set once for each valid texel, at the edge
+that moves the texel from the matrix result register into the index stage, so
+a stalled texel or a bubble sets nothing more. Note that nominal white sets
+the flags: narrow-range Y = 940 (10-bit) or 3760 (12-bit) gives
+``r[i] = 2^20 + 16`` and 12-bit full-range white gives ``r[i] = 2^20``, because
+the range factors are rounded up.
 
 Segment index
 ~~~~~~~~~~~~~
 
-The index uses ``X = r[i][19:0]``, the 20 fraction bits. A result outside 0 to
-1 therefore wraps: -2^-20 gives the last segment.
+The closed lane indexes with ``X = r[i][19:0]``, the 20 fraction bits, so a
+result outside 0 to 1 wraps: -2^-20 gives the last segment.
+
+The revised lane, the closed lane with the late change applied, is the
+delivered design. It clamps the result before the index, and the sign takes
+precedence over the integer bits, since every reachable negative result also
+has integer bits set:
+
+``X = r[i][26] ? 0 : (|r[i][25:20] ? 2^20 - 1 : r[i][19:0])``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - ``X``
+     - Segment and ``dx``
+   * - ``r[i] < 0``
+     - 0
+     - segment 0, ``dx = 0``
+   * - ``0 <= r[i] < 2^20``
+     - ``r[i][19:0]``
+     - as below, bit for bit the closed lane's
+   * - ``r[i] >= 2^20``
+     - ``2^20 - 1``
+     - segment 63, ``dx = (2^17 - 1) / 2^17``, the largest
+
+Both the segment and ``dx`` come from the clamped ``X``, and only the
+out-of-range flags read the unclamped result. A result of exactly 1.0
+(``r[i] = 2^20``) is out of range, sets its flag and gives the table's value
+at ``X = 2^20 - 1``. The clamp adds no stage, so the lane latency stays 14
+edges and texel-in to pixel-out stays 23. The revised lane keeps the closed
+lane's registers, ports, port timing and latency, and ``ID`` reads the same in
+both. The closed lane is the database before the change, kept so that it can
+be rebuilt and compared.
 
 The 64 segments of each curve are log-spaced: four equal segments in each
 octave from 1/2 down to 2^-15, and four segments of 8 codes each below 2^-15.

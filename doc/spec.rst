@@ -467,3 +467,36 @@ clock-to-pin delay of about 134 ps and the filter's pin-to-register delay of
 about 86 ps leave 693 ps for the 295 ps route from lane 1 to the filter. Hold
 budgets take the fast clock-to-output of a register (37 ps) as the earliest
 input and the capture register's hold time (15 ps) as the earliest output.
+
+Revised lane
+------------
+
+The revised lane is the closed lane with one late change: an R', G' or B'
+outside 0 to 1 clamps before the segment index instead of wrapping, as the
+interface document gives in its segment index section. A result below 0
+indexes with ``X = 0`` and one of 1.0 or above with ``X = 2^20 - 1``. The
+out-of-range flags still read the unclamped result, and every result inside
+0 to 1 is unchanged bit for bit.
+
+The clamp lies in the index cycle, between the full-width matrix result
+register and the segment index, in every channel of every lane. The sign bit
+forces each of the 20 index bits low. Otherwise any of the six integer bits
+forces them high. Every load of the index bits takes the clamped value (the
+segment and SRAM address, and the ``dx`` register), and only the flags read
+the unclamped bits. No register is added, so the lane latency stays 14 edges
+and the sampler's 23. The lane's outline, pins, clock tree and port budgets are those
+of the closed lane, so one revised lane layout serves all four placements and
+the top is not changed.
+
+The change is made on the closed lane's routed database. The clamp gates are
+inserted on the result register outputs ahead of the index logic, placed
+beside it with every other cell held in place, and only the nets that they
+touch are routed again. The closed lane kept 120 ps of setup slack in the
+index cycle for this change: its SRAM address pins carry a maximum delay of
+821 ps (the 941 ps period less 120 ps), measured like the period from the
+clock edge with the same uncertainty, derates and SRAM setup time. The
+revised lane is timed at the full period there, since that reserve is spent.
+The top's own netlist, placement and wiring are unchanged, and the sampler is
+signed off again with the revised lane's layout and timing views in each of
+the four placements. The clamp's cells count against the lane's utilization
+inside the fixed outline.
