@@ -10,7 +10,7 @@ all:
 include tools/tools.mk
 include flow/settings.mk
 include flow/stages.mk
-include $(filter-out flow/settings.mk flow/stages.mk,$(sort $(wildcard flow/*.mk)))
+include flow/filter.mk flow/handoff.mk flow/lane.mk flow/sampler.mk flow/verify.mk flow/eco.mk
 
 # Tests that run on every landing
 .PHONY: ci

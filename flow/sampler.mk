@@ -16,12 +16,12 @@ SAMPLER_SYNTH_VIEW_FILES := $(foreach partition,lane filter,\
 SAMPLER_SYNTH_LIBERTY := $(SLOW_LIBERTY) $(filter %.lib,$(SAMPLER_SYNTH_VIEW_FILES))
 SAMPLER_SYNTH_LEF := $(CELL_LEF) $(filter %.lef,$(SAMPLER_SYNTH_VIEW_FILES))
 
-# Partition views, one session a corner:
-# $(call partition-view,partition,corner,flow corner,database,parasitics,folder)
+# Partition views, one session a corner, in the partition's own flow or the one named:
+# $(call partition-view,partition,corner,flow corner,database,parasitics,folder[,flow])
 define partition-view
 $(6)/$(1)_$(2).lib: $(4) flow/sampler/abstract.tcl
 	rm -f $$@
-	$$($(1)_FLOW) CORNER=$(3) CORNERS= run RUN_SCRIPT=$(CURDIR)/flow/sampler/abstract.tcl \
+	$$($(or $(7),$(1))_FLOW) CORNER=$(3) CORNERS= run RUN_SCRIPT=$(CURDIR)/flow/sampler/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$(5)_$(2) ABSTRACT_CORNER=$(2) ABSTRACT_DB=$(abspath $(4)) \
 	  ABSTRACT_PARASITICS=$(5) ABSTRACT_DIR=$(abspath $(6))
 	test -s $$@

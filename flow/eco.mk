@@ -1,0 +1,113 @@
+# Late change: the clamp ahead of the segment index, as an ECO of the closed lane
+
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/*))
+
+# Copy the sources, apply the patches in name order and write the revised vectors with the patched model.
+# The copy keeps the project's folder names, so the patches apply to it as to the project.
+$(ECO)/source.stamp: FORCE
+	$(call content-stamp,$@,$(ECO_PATCHES) $(ECO_COPIED),)
+
+$(ECO_SOURCE)/done: $(ECO)/source.stamp
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(ECO_SOURCE)/model/make_vectors.py $(ECO_SOURCE)/tests/cases
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/done
+
+# Revised lane
+LANE_ECO_BUILD := $(BUILD)/lane_eco
+LANE_ECO_RESULTS := $(abspath $(BUILD))/lane_eco/results/asap7/lane/base
+LANE_ECO_SDC := constraints/lane_eco.sdc
+LANE_ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(LANE_RTL))
+lane_eco_FLOW = $(lane_FLOW) WORK_HOME=$(abspath $(LANE_ECO_BUILD))
+lane_routing_layer = $(shell sed -n 's/^export $(1)_ROUTING_LAYER *= *//p' flow/lane/config.mk)
+
+# Synthesis of the patched RTL, the reference of the revised lane's equivalence
+$(LANE_ECO_BUILD)/synth.stamp: $(ECO_SOURCE)/done FORCE
+	$(call content-stamp,$@,$(LANE_ECO_RTL) $(LANE_SDC) tools/synth.tcl,$(SYNTHESIS_VERSION) $(LANE_LIBERTY) $(LANE_LEF) $(DONT_USE_CELLS))
+
+$(LANE_ECO_BUILD)/synth.v: $(LANE_ECO_BUILD)/synth.stamp
+	$(call run-synthesis,lane,$(LANE_ECO_RTL),$(LANE_SDC),$(LANE_LIBERTY),$(LANE_LEF),$@,$(LANE_ECO_BUILD)/reports)
+
+# Netlist edit, placement of the new cells and routing of the touched nets on the closed lane
+$(LANE_ECO_BUILD)/eco.stamp: $(lane_BUILD)/final_report.txt FORCE
+	$(call content-stamp,$@,$(lane_BUILD)/final.odb flow/lane/eco.tcl $(LANE_ECO_SDC) $(LANE_SDC),$(ROUTER_VERSION))
+
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_BUILD)/eco.stamp
+	rm -rf $(LANE_ECO_RESULTS) $(LANE_ECO_BUILD)/logs $(LANE_ECO_BUILD)/final.*
+	mkdir -p $(LANE_ECO_RESULTS)
+	ECO_START_ODB=$(lane_BUILD)/final.odb ECO_START_SPEF=$(lane_BUILD)/final.spef ECO_LIBERTY='$(LANE_LIBERTY)' \
+	ECO_SDC=$(LANE_ECO_SDC) PLATFORM_DIR=$(PLATFORM_DIR) ECO_REPORT=$(LANE_ECO_BUILD)/eco.txt \
+	ECO_DRC_REPORT=$(LANE_ECO_BUILD)/eco_drc.rpt ECO_ODB=$@.new ECO_SDC_OUT=$(LANE_ECO_RESULTS)/6_1_fill.sdc \
+	MIN_ROUTING_LAYER=$(call lane_routing_layer,MIN) MAX_ROUTING_LAYER=$(call lane_routing_layer,MAX) \
+	$(call run-router,flow/lane/eco.tcl,$(LANE_ECO_BUILD)/eco.log)
+	mv $@.new $@
+
+# Final database, DEF, netlist and GDS of the revised lane, by the flow's last steps
+$(LANE_ECO_BUILD)/final.odb $(LANE_ECO_BUILD)/final.def $(LANE_ECO_BUILD)/final.v $(LANE_ECO_BUILD)/final.gds &: $(LANE_ECO_RESULTS)/6_1_fill.odb
+	rm -f $(LANE_ECO_RESULTS)/6_final.*
+	$(lane_eco_FLOW) do-6_final.sdc do-6_report do-gds
+	$(foreach suffix,odb def v gds,cp $(LANE_ECO_RESULTS)/6_final.$(suffix) $(LANE_ECO_BUILD)/final.$(suffix)$(newline))
+
+# Routed timing of the revised lane with extracted parasitics, one session a corner
+$(LANE_ECO_BUILD)/final_report.txt: $(LANE_ECO_BUILD)/final.odb flow/scripts/report_timing.tcl flow/scripts/report_clock_tree.tcl $(LANE_ECO_SDC)
+	$(call run-corner-report,report_timing,$<,$(LANE_ECO_SDC),extracted,SS,$(LANE_LIBERTY),$(LANE_ECO_BUILD)/final_timing.SS)
+	$(call run-corner-report,report_timing,$<,$(LANE_ECO_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_ECO_BUILD)/final_timing.FF)
+	$(call run-corner-report,report_clock_tree,$<,$(LANE_ECO_SDC),extracted,SS,$(LANE_LIBERTY),$(LANE_ECO_BUILD)/final_tree.SS)
+	$(call run-corner-report,report_clock_tree,$<,$(LANE_ECO_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_ECO_BUILD)/final_tree.FF)
+	grep -h -E '^(Setup|Hold|Worst|Index|Arrival)[ :]' $(LANE_ECO_BUILD)/final_timing.SS $(LANE_ECO_BUILD)/final_timing.FF \
+	  $(LANE_ECO_BUILD)/final_tree.SS $(LANE_ECO_BUILD)/final_tree.FF > $@
+	grep -h '^ECO: [a-z]' $(LANE_ECO_BUILD)/eco.txt | grep -v '^ECO: added ' >> $@
+	grep -h '^Index before' $(LANE_ECO_BUILD)/eco.txt >> $@
+	cat $@
+
+# Views of the revised lane at three corners, in its own flow folder
+$(foreach corner,slow:WC typical:TC fast:BC,$(eval $(call partition-view,lane,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(LANE_ECO_BUILD)/final.odb,extracted,$(LANE_ECO_BUILD)/views,lane_eco)))
+$(LANE_ECO_BUILD)/views/lane.lef: $(LANE_ECO_BUILD)/views/lane_slow.lib
+
+# The revised lane's LEF must keep the closed lane's outline and pins
+$(LANE_ECO_BUILD)/lef_check.txt: $(LANE_ECO_BUILD)/views/lane.lef $(lane_BUILD)/views/lane.lef tests/compare_lef.py
+	python3 tests/compare_lef.py $(lane_BUILD)/views/lane.lef $(LANE_ECO_BUILD)/views/lane.lef | tee $@.new
+	mv $@.new $@
+
+runs/lane_eco/routed.png: $(LANE_ECO_BUILD)/final.def flow/scripts/picture.tcl
+	mkdir -p $(dir $@)
+	PICTURE_DEF=$< PICTURE_LEF='$(LANE_LEF)' PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/scripts/picture.tcl
+
+.PHONY: synth-lane-eco final-lane-eco views-lane-eco
+synth-lane-eco: $(LANE_ECO_BUILD)/synth.v
+final-lane-eco: $(LANE_ECO_BUILD)/final_report.txt $(LANE_ECO_BUILD)/lef_check.txt runs/lane_eco/routed.png
+views-lane-eco: $(foreach corner,slow typical fast,$(LANE_ECO_BUILD)/views/lane_$(corner).lib)
+
+# Revised sampler: the closed top with the revised lane merged into its GDS
+SAMPLER_ECO_BUILD := $(BUILD)/sampler_eco
+SAMPLER_ECO_RESULTS := $(abspath $(BUILD))/sampler_eco/results/asap7/sampler/base
+sampler_eco_FLOW = $(sampler_FLOW) WORK_HOME=$(abspath $(SAMPLER_ECO_BUILD)) \
+	ADDITIONAL_GDS='$(abspath $(LANE_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds)'
+
+$(SAMPLER_ECO_BUILD)/final.gds $(SAMPLER_ECO_BUILD)/final.def &: $(sampler_BUILD)/final.def $(LANE_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds
+	rm -rf $(SAMPLER_ECO_RESULTS)
+	mkdir -p $(SAMPLER_ECO_RESULTS)
+	cp $(sampler_BUILD)/final.def $(SAMPLER_ECO_RESULTS)/6_final.def
+	cp $(sampler_BUILD)/final.def $(SAMPLER_ECO_BUILD)/final.def
+	$(sampler_eco_FLOW) do-gds
+	cp $(SAMPLER_ECO_RESULTS)/6_final.gds $(SAMPLER_ECO_BUILD)/final.gds
+
+.PHONY: final-sampler-eco
+final-sampler-eco: $(SAMPLER_ECO_BUILD)/final.gds
+
+# Show that a moved pin fails the LEF comparison
+.PHONY: lef-check-fault
+lef-check-fault: $(lane_BUILD)/views/lane.lef
+	mkdir -p $(ECO)
+	python3 tests/cases/lef_bad_pin.py $< $(ECO)/lane_bad_pin.lef
+	! python3 tests/compare_lef.py $< $(ECO)/lane_bad_pin.lef
+	@echo "$@: PASS (the moved pin failed the comparison)"
