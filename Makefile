@@ -17,14 +17,18 @@ include flow/filter.mk flow/handoff.mk flow/lane.mk flow/sampler.mk flow/verify.
 ci:
 	bash tests/ci.sh
 
-# Whole sign-off of every level from its final layout, partitions first, then the project's own checks
-SIGNOFF_LEVELS := lane filter sampler
+# Whole sign-off of every level from its final layout, partitions first, the closed design and then the one
+# with the revised lane, then the project's own checks on each. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_LEVELS := lane filter sampler lane_eco sampler_eco
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final-lane final-filter final-sampler views-lane views-filter
+signoff: final-lane final-filter final-sampler views-lane views-filter \
+         eco-source synth-lane-eco final-lane-eco views-lane-eco final-sampler-eco
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "Sign-off of $$level"; \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) verify || status=1; \
+	$(MAKE) verify-eco || status=1; \
 	exit $$status

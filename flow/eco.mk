@@ -111,3 +111,11 @@ lef-check-fault: $(lane_BUILD)/views/lane.lef
 	python3 tests/cases/lef_bad_pin.py $< $(ECO)/lane_bad_pin.lef
 	! python3 tests/compare_lef.py $< $(ECO)/lane_bad_pin.lef
 	@echo "$@: PASS (the moved pin failed the comparison)"
+
+# The project's own checks on the hierarchy with the revised lane in all four placements
+ECO_RESET_FILES := $(addprefix $(ECO_SOURCE)/,$(filter-out tests/%,$(RESET_FILES))) $(filter tests/%,$(RESET_FILES))
+.PHONY: verify-eco
+verify-eco: $(ECO_SOURCE)/done
+	$(MAKE) --no-print-directory verify CHECKS=$(BUILD)/checks_eco lane_CHECK_ODB=$(LANE_ECO_BUILD)/final.odb \
+	  RESULT_NETLIST=$(LANE_ECO_BUILD)/final.v RESET_FILES='$(ECO_RESET_FILES)' \
+	  IR_REPORTS='$(foreach level,sampler_eco lane_eco filter,$(BUILD)/signoff/$(level)/report.json)'

@@ -258,10 +258,11 @@ ir-total-fault:
 	@echo "$@: PASS"
 
 # Full-width matrix result register and flags in the lane's final netlist
+RESULT_NETLIST ?= $(BUILD)/lane/final.v
 .PHONY: result-register
 result-register:
-	$(call require,$(BUILD)/lane/final.v)
-	python3 tests/check_result_register.py $(BUILD)/lane/final.v $(call or-fail,result register bits missing)
+	$(call require,$(RESULT_NETLIST))
+	python3 tests/check_result_register.py $(RESULT_NETLIST) $(call or-fail,result register bits missing)
 	@echo "$@: PASS"
 
 .PHONY: verify verify-faults

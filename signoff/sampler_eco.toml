@@ -1,0 +1,28 @@
+include = ["signoff/sampler.limits.toml", "signoff/sampler_common.toml"]
+design = "designs/sampler_eco.json"
+
+# Views, GDS and sign-off run of the revised lane in all four placements
+[vars]
+views = "views"
+lane = "lane_eco"
+
+[files]
+synth = "build/sampler/synth.v"
+def = "build/sampler_eco/final.def"
+gds = "build/sampler_eco/final.gds"
+
+# The top itself is not changed: only the lane's GDS and views differ
+[frozen]
+start = "build/sampler/final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+
+# No stage is added, so texel-in to pixel-out stays 23 edges
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 23
+
+# The clamp reverted in the built copy of the patched RTL must fail the bench
+[[fault]]
+patch = "tests/cases/eco_revert_clamp.patch"
+fails = "bench"
