@@ -318,10 +318,14 @@ test pins and the scan ports on the west edge. The thermal monitor needs a
 with no cells and no wiring on M1 to M6, because the sensor wiring crosses on
 M7.
 
-Every size below is computed by the flow's outline scripts from the
-synthesized netlist, with each flip-flop counted at the size of its scan
-flip-flop, so that a change of the RTL moves the outline with it. The figures
-are those of the placement runs recorded in ``runs/``.
+The outlines below were derived once, at RTL freeze, from the synthesized
+netlist of commit 33937ed and the utilization targets, with each flip-flop
+counted at the size of its scan flip-flop. They are fixed as die and core
+areas in each level's flow settings (``DIE_AREA`` and ``CORE_AREA``), so that
+a later netlist change, such as the revised lane's, moves no outline. Sites
+are 0.054 um wide and rows 0.27 um tall, and every core edge lies on that
+grid. The flow's outline scripts only report the utilization that a netlist
+reaches inside the fixed outline.
 
 Lane
 ~~~~
@@ -329,20 +333,33 @@ Lane
 The core area is the cell area at 54% utilization, plus the SRAM column with
 its halos and the blocked corner. The three SRAMs (16.72 x 21.6 um each)
 stand in a column on the lane's west edge in its own frame, mirrored (MY) so
-that their pins face the logic, and the column of 71.3 um sets the core
-height.
+that their pins face the logic, and the column sets the core height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - cell area with scan flip-flops, at 54%
+     - 2,658.5 um² / 0.54 = 4,923.1 um²
+   * - SRAM column with 2.16 um and 1.08 um halos
+     - 18.88 x 71.28 um = 1,345.8 um²
+   * - corner blockage inside the 1.08 um margin
+     - 8.92 x 8.92 um = 79.6 um²
+   * - core area
+     - 6,348.5 um²
+   * - core height, the SRAM column (above the 0.763 aspect's 69.6 um)
+     - 71.28 um (264 rows)
+   * - core width, 6,348.5 / 71.28 rounded up to a site
+     - 89.10 um
+   * - die, with a 1.08 um margin
+     - 91.26 x 73.44 um = 6,702.13 um²
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - cell area with scan flip-flops
-     - 2,659 um²
-   * - core
-     - 89.10 x 71.28 um
-   * - die
-     - 91.26 x 73.44 um (6,702 um²)
    * - SRAMs
      - x 1.08 um; y 1.10, 24.86 and 48.62 um; MY
    * - corner blockage
@@ -358,8 +375,10 @@ keep-out in each and every lane's pins face its outer strip.
 Filter
 ~~~~~~
 
-The filter core is square, at 60% utilization of its cell area
-(1,909 um²): 56.43 x 56.43 um, and a die of 57.51 x 57.51 um (3,307 um²).
+The filter core is square, at 60% utilization of its cell area with scan
+flip-flops: 1,908.8 um² / 0.60 = 3,181.3 um², a side of 56.40 um, rounded up
+to 1,045 sites and 209 rows, 56.43 x 56.43 um. With a 0.54 um margin the die
+is 57.51 x 57.51 um = 3,307.40 um².
 The results of lanes 0 and 1 enter on its north edge, with the weights, tag,
 ``advance`` and reset at the west end of that edge under the weight delay
 line. The results of lanes 2 and 3 enter on its south edge, and the pixel
@@ -368,13 +387,28 @@ leaves at the east end of the south edge toward the skid buffer.
 Top
 ~~~
 
-The height is two lanes, the 4 um channel between them and two 10 um pin
-strips, rounded up to an even number of rows: 171.18 um of core and
-172.26 um of die. The width is twice the height, 344.52 um, and the die area
-is 59,347 um². The keep-out then lies at (104.86, 76.13) to (124.86, 96.13),
-the lane cluster spans x = 21.6 to 208.2 um, and the filter stands 8 um east
-of it, centred on the midline. This leaves a west strip of 21.6 um for the
-register block and the scan and test pins, and 71 um east of the filter.
+The top's outline follows from the lane outline, the keep-out and the 2:1
+ratio. The height is two lanes, the 4 um channel between them and two 10 um
+pin strips, 2 x 73.44 + 4 + 2 x 10 = 170.88 um, rounded up to an even number
+of rows: 634 rows, 171.18 um of core and 172.26 um of die with the 0.54 um
+margin. The width is twice the die height, 344.52 um, and the die area is
+59,347.02 um². The keep-out then lies at (104.86, 76.13) to (124.86, 96.13).
+The lane cluster, two lanes and a channel (186.52 um), is centred on the
+keep-out at x = 114.84 um and spans x = 21.6 to 208.2 um, and the filter
+stands 8 um east of it, centred on the midline. This leaves a west strip of
+21.6 um for the register block and the scan and test pins, and 70.9 um east
+of the filter, which holds the top's supply mesh and no logic.
+
+The width is set by the ratio, not by what the top holds. With the cluster
+centred at a third of the width, its west edge lies at W/3 - 93.26 um, and
+the register block and the west pins need a strip of at least 10 um there,
+so the cluster alone asks for W >= 310 um. The filter, its channel and a
+10 um east margin ask for less, W >= 254 um. A die of 310 x 172.26 um
+(about 53,400 um², 10% less) would hold the same floorplan, but it breaks the
+2:1 outline of the specification. Keeping 2:1 at that width needs a die
+155 um tall, below the 170.88 um that two lanes, the channel and the strips
+take, so the lane outline would have to change shape too, and it is fixed
+by the lane's own utilization target and SRAM column.
 
 .. list-table::
    :header-rows: 1

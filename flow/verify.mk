@@ -265,6 +265,16 @@ result-register:
 	python3 tests/check_result_register.py $(RESULT_NETLIST) $(call or-fail,result register bits missing)
 	@echo "$@: PASS"
 
+# Logic cells of each level as placed, for the size target
+.PHONY: cell-count
+cell-count:
+	$(call require,$(foreach level,$(LEVELS),$($(level)_CHECK_ODB)))
+	@mkdir -p $(CHECKS)
+	$(foreach level,$(LEVELS),@CELLS_ODB=$($(level)_CHECK_ODB) CELLS_LEVEL=$(level) \
+	  $(call run-router,flow/scripts/report_cells.tcl,$(CHECKS)/cells_$(level).log) > /dev/null $(call or-fail,cells of $(level))$(newline))
+	@grep -h '^Cells ' $(foreach level,$(LEVELS),$(CHECKS)/cells_$(level).log) | tee $(CHECKS)/cells.txt
+	@test $$(wc -l < $(CHECKS)/cells.txt) -eq $(words $(LEVELS)) $(call or-fail,a level's count is missing)
+
 .PHONY: verify verify-faults
-verify: scan-sim reset-sim targets-check flat-timing ir-total result-register
+verify: scan-sim reset-sim targets-check flat-timing ir-total result-register cell-count
 verify-faults: scan-sim-fault reset-sim-fault targets-check-fault flat-timing-fault ir-total-fault
