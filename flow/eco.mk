@@ -38,7 +38,7 @@ $(LANE_ECO_BUILD)/synth.v: $(LANE_ECO_BUILD)/synth.stamp
 
 # Netlist edit, placement of the new cells and routing of the touched nets on the closed lane
 $(LANE_ECO_BUILD)/eco.stamp: $(lane_BUILD)/final_report.txt FORCE
-	$(call content-stamp,$@,$(lane_BUILD)/final.odb flow/lane/eco.tcl $(LANE_ECO_SDC) $(LANE_SDC),$(ROUTER_VERSION))
+	$(call content-stamp,$@,$(lane_BUILD)/final.odb flow/eco/lane_clamp.tcl $(LANE_ECO_SDC) $(LANE_SDC),$(ROUTER_VERSION))
 
 $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_BUILD)/eco.stamp
 	rm -rf $(LANE_ECO_RESULTS) $(LANE_ECO_BUILD)/logs $(LANE_ECO_BUILD)/final.*
@@ -47,13 +47,14 @@ $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_BUILD)/eco.stamp
 	ECO_SDC=$(LANE_ECO_SDC) PLATFORM_DIR=$(PLATFORM_DIR) ECO_REPORT=$(LANE_ECO_BUILD)/eco.txt \
 	ECO_DRC_REPORT=$(LANE_ECO_BUILD)/eco_drc.rpt ECO_ODB=$@.new ECO_SDC_OUT=$(LANE_ECO_RESULTS)/6_1_fill.sdc \
 	MIN_ROUTING_LAYER=$(call lane_routing_layer,MIN) MAX_ROUTING_LAYER=$(call lane_routing_layer,MAX) \
-	$(call run-router,flow/lane/eco.tcl,$(LANE_ECO_BUILD)/eco.log)
+	$(call run-router,flow/eco/lane_clamp.tcl,$(LANE_ECO_BUILD)/eco.log)
 	mv $@.new $@
 
 # Final database, DEF, netlist and GDS of the revised lane, by the flow's last steps
 $(LANE_ECO_BUILD)/final.odb $(LANE_ECO_BUILD)/final.def $(LANE_ECO_BUILD)/final.v $(LANE_ECO_BUILD)/final.gds &: $(LANE_ECO_RESULTS)/6_1_fill.odb
 	rm -f $(LANE_ECO_RESULTS)/6_final.*
-	$(lane_eco_FLOW) do-6_final.sdc do-6_report do-gds
+	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+	$(lane_eco_FLOW) do-6_report do-gds
 	$(foreach suffix,odb def v gds,cp $(LANE_ECO_RESULTS)/6_final.$(suffix) $(LANE_ECO_BUILD)/final.$(suffix)$(newline))
 
 # Routed timing of the revised lane with extracted parasitics, one session a corner
