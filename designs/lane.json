@@ -46,7 +46,8 @@
       "+test=config",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=exact"
+      "+test=exact",
+      "+test=select +sram_distinct_ns=100"
     ]
   },
   "spec": "doc/spec.rst",
