@@ -49,8 +49,8 @@ The accuracy bound allows any width in the range. The model's evaluator
 study (``tests/cases/evaluator_width.txt``) compares the fixed-point
 evaluator with the double-precision model over all 2^20 inputs of both
 curves. No lane result differs by more than 1 ULP at any width from 18 to 21,
-and the number of 1-ULP differences falls from 12,663 (PQ) and 16,966 (HLG)
-at W = 18 to 1,065 and 1,228 at W = 21.
+and the number of 1-ULP differences falls from 14,127 (PQ) and 15,390 (HLG)
+at W = 18 to 1,076 and 1,217 at W = 21, with the minimax coefficient table.
 
 The counts fall short of the plan's estimates because the lane's multipliers
 are split in halves with carry-save sums rather than built as full arrays,
