@@ -58,13 +58,18 @@ $(LANE_ECO_BUILD)/final.odb $(LANE_ECO_BUILD)/final.def $(LANE_ECO_BUILD)/final.
 	$(foreach suffix,odb def v gds,cp $(LANE_ECO_RESULTS)/6_final.$(suffix) $(LANE_ECO_BUILD)/final.$(suffix)$(newline))
 
 # Routed timing of the revised lane with extracted parasitics, one session a corner
-$(LANE_ECO_BUILD)/final_report.txt: $(LANE_ECO_BUILD)/final.odb flow/scripts/report_timing.tcl flow/scripts/report_clock_tree.tcl $(LANE_ECO_SDC)
+$(LANE_ECO_BUILD)/final_report.txt: $(LANE_ECO_BUILD)/final.odb flow/scripts/report_timing.tcl flow/scripts/report_clock_tree.tcl \
+                                    flow/eco/report_clamp.tcl $(LANE_ECO_SDC)
 	$(call run-corner-report,report_timing,$<,$(LANE_ECO_SDC),extracted,SS,$(LANE_LIBERTY),$(LANE_ECO_BUILD)/final_timing.SS)
 	$(call run-corner-report,report_timing,$<,$(LANE_ECO_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_ECO_BUILD)/final_timing.FF)
+	REPORT_ODB=$< REPORT_SDC=$(LANE_ECO_SDC) REPORT_CORNER=SS REPORT_LIBERTY='$(LANE_LIBERTY)' \
+	$(call run-router,flow/eco/report_clamp.tcl,$(LANE_ECO_BUILD)/clamp_timing.SS)
+	REPORT_ODB=$< REPORT_SDC=$(LANE_ECO_SDC) REPORT_CORNER=FF REPORT_LIBERTY='$(LANE_FAST_LIBERTY)' \
+	$(call run-router,flow/eco/report_clamp.tcl,$(LANE_ECO_BUILD)/clamp_timing.FF)
 	$(call run-corner-report,report_clock_tree,$<,$(LANE_ECO_SDC),extracted,SS,$(LANE_LIBERTY),$(LANE_ECO_BUILD)/final_tree.SS)
 	$(call run-corner-report,report_clock_tree,$<,$(LANE_ECO_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_ECO_BUILD)/final_tree.FF)
-	grep -h -E '^(Setup|Hold|Worst|Index|Arrival)[ :]' $(LANE_ECO_BUILD)/final_timing.SS $(LANE_ECO_BUILD)/final_timing.FF \
-	  $(LANE_ECO_BUILD)/final_tree.SS $(LANE_ECO_BUILD)/final_tree.FF > $@
+	grep -h -E '^(Setup|Hold|Worst|Index|Arrival|Clamp)[ :]' $(LANE_ECO_BUILD)/final_timing.SS $(LANE_ECO_BUILD)/final_timing.FF \
+	  $(LANE_ECO_BUILD)/clamp_timing.SS $(LANE_ECO_BUILD)/clamp_timing.FF $(LANE_ECO_BUILD)/final_tree.SS $(LANE_ECO_BUILD)/final_tree.FF > $@
 	grep -h '^ECO: [a-z]' $(LANE_ECO_BUILD)/eco.txt | grep -v '^ECO: added ' >> $@
 	grep -h '^Index before' $(LANE_ECO_BUILD)/eco.txt >> $@
 	cat $@

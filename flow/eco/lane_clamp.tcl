@@ -75,25 +75,73 @@ proc scan_only {iterm} {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     return 1
   }
-  set master [[$iterm getInst] getMaster]
-  if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+  if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
     return 0
   }
-  foreach output [[$iterm getInst] getITerms] {
-    if {![$output isOutputSignal]} {
-      continue
-    }
-    set net [$output getNet]
-    if {$net eq "NULL"} {
+  foreach load [output_loads [$iterm getInst]] {
+    if {![scan_only $load]} {
       return 0
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && ![scan_only $load]} {
-        return 0
-      }
     }
   }
   return 1
+}
+
+# True when some load below this pin, through buffers and inverters, is a scan input
+proc feeds_scan {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    return 0
+  }
+  foreach load [output_loads [$iterm getInst]] {
+    if {[feeds_scan $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return the input pins that an instance's outputs drive
+proc output_loads {inst} {
+  set loads {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+# Return the functional loads of a result bit's net. A buffer that drives only functional loads moves with
+# them, one that drives only the scan chain stays, and one that drives both stays for the chain while its
+# functional loads are taken from below it. An inverter that drives both would need the other polarity.
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [scan_only $iterm]} {
+      continue
+    }
+    if {![feeds_scan $iterm]} {
+      lappend loads $iterm
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "ECO: [[$iterm getInst] getName] ($master) drives both the scan chain and the index"
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set loads [concat $loads [functional_loads [$output getNet]]]
+      }
+    }
+  }
+  return $loads
 }
 
 # Create an instance, or stop on a name that is taken
@@ -184,12 +232,7 @@ for {set channel 0} {$channel < 3} {incr channel} {
     # One gate on each fraction bit, taking every load but the scan chain
     for {set bit [expr {$group * $group_size}]} {$bit < ($group + 1) * $group_size} {incr bit} {
       set bit_net [output_net [format $register [expr {$base + $bit}]] QN]
-      set loads {}
-      foreach iterm [$bit_net getITerms] {
-        if {[$iterm isInputSignal] && ![scan_only $iterm]} {
-          lappend loads $iterm
-        }
-      }
+      set loads [functional_loads $bit_net]
       if {[llength $loads] == 0} {
         error "ECO: result bit $bit of channel $channel has no load ahead of the index"
       }
