@@ -100,8 +100,8 @@ sampler_eco_FLOW = $(sampler_FLOW) WORK_HOME=$(abspath $(SAMPLER_ECO_BUILD)) \
 	ADDITIONAL_GDS='$(abspath $(LANE_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds)'
 
 $(SAMPLER_ECO_BUILD)/final.gds $(SAMPLER_ECO_BUILD)/final.def &: $(sampler_BUILD)/final.def $(LANE_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds
-	rm -rf $(SAMPLER_ECO_RESULTS)
-	mkdir -p $(SAMPLER_ECO_RESULTS)
+	rm -rf $(SAMPLER_ECO_RESULTS) $(SAMPLER_ECO_BUILD)/logs
+	mkdir -p $(SAMPLER_ECO_RESULTS) $(SAMPLER_ECO_BUILD)/logs/asap7/sampler/base
 	cp $(sampler_BUILD)/final.def $(SAMPLER_ECO_RESULTS)/6_final.def
 	cp $(sampler_BUILD)/final.def $(SAMPLER_ECO_BUILD)/final.def
 	$(sampler_eco_FLOW) do-gds
