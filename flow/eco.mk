@@ -107,8 +107,12 @@ $(SAMPLER_ECO_BUILD)/final.gds $(SAMPLER_ECO_BUILD)/final.def &: $(sampler_BUILD
 	$(sampler_eco_FLOW) do-gds
 	cp $(SAMPLER_ECO_RESULTS)/6_final.gds $(SAMPLER_ECO_BUILD)/final.gds
 
+# The top's own database, netlist, parasitics and timing report are the closed top's
+$(foreach file,final.odb final.v final.spef final_report.txt,$(eval $(SAMPLER_ECO_BUILD)/$(file): $(sampler_BUILD)/final_report.txt ; \
+  mkdir -p $$(@D) && cp $(sampler_BUILD)/$(file) $$@))
+
 .PHONY: final-sampler-eco
-final-sampler-eco: $(SAMPLER_ECO_BUILD)/final.gds
+final-sampler-eco: $(SAMPLER_ECO_BUILD)/final.gds $(foreach file,final.odb final.v final.spef final_report.txt,$(SAMPLER_ECO_BUILD)/$(file))
 
 # Show that a moved pin fails the LEF comparison
 .PHONY: lef-check-fault
