@@ -4,8 +4,9 @@ Design review
 The plan was read against the requirements before any design work, by
 engineers with no part in it, who worked concrete cases through it. Each
 finding below was shown with a failing case, and the plan was changed as
-stated. A second reading of the plan added the findings S1 to S3. The last
-column names the test or run that covers each finding. Bench runs are named
+stated. A second reading of the plan added the findings S1 to S3, and a
+reading of the closed design added C1 and C2. The last column names the test
+or run that covers each finding. Bench runs are named
 ``bench:run`` after the bench and its ``+test`` argument.
 
 .. list-table::
@@ -138,3 +139,121 @@ column names the test or run that covers each finding. Bench runs are named
        the minimum core reset (40 ns) lets a captured acknowledge finish and
        the request fall before the core acts again.
      - ``sampler:core_reset``
+   * - C1
+     - medium
+     - The 23 scan chains cross the partition boundaries, and the top's tree
+       and the partitions' trees differ. Flat timing ran only ``func``, setup
+       at SS and hold at FF, so a shift-mode hold miss between a top scan
+       port and a partition's first scan flip-flop, or a hold miss at SS,
+       would reach sign-off unseen by every run on the partitions' views.
+     - ``make flat-timing`` runs setup and hold at SS and FF in ``func`` and
+       ``shift``, each with its mode's case analysis, and reports the worst
+       path through every boundary, the scan entries and exits included.
+     - ``make flat-timing``: every session passes; the least boundary slack
+       is the shift-mode hold from ``scan_in[8]`` into lane 2 at FF,
+       +15.5 ps (``runs/own_checks.rst``)
+   * - C2
+     - low
+     - A coefficient write puts one word into all three SRAMs of a lane, so a
+       read that selects the wrong SRAM returns the right word, and the
+       mutant that swaps the read's channel select survived.
+     - The SRAM simulation model fills each instance with words of its own
+       when ``+sram_distinct_ns`` is given, as a memory test sees a faulty
+       array, and the lane bench reads every address through each select.
+     - ``lane:select``; sign-off ``mutants`` at the lane, 30 of 30 caught
+
+Review of the late change
+-------------------------
+
+The late change, the clamp ahead of the segment index, was read before its
+patch was written, by an engineer with no part in it, against the
+requirements and the specification alone. The findings and what became of
+them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - Every reachable negative result also has integer bits set. If the
+       integer bits won, narrow black with an offset of -1 (``r = -16``)
+       would index ``X = 2^20 - 1`` and give 1.0, the wrap that the change
+       removes.
+     - The interface gives ``X = r[26] ? 0 : (|r[25:20] ? 2^20 - 1 :
+       r[19:0])``, sign first, and the patched RTL follows it.
+     - ``lane:clamp`` with the synthetic table, ``sampler:formats``,
+       ``sampler:model``; sign-off ``equiv`` of the revised lane
+   * - E2
+     - medium
+     - The 120 ps reserve bounded only the SRAM address, while the clamp
+       also delays ``dx``. If only the address were clamped, narrow white
+       would give the value at ``dx = 0`` of segment 63.
+     - The specification states that every load of the index bits takes
+       the clamped value. The ECO's timing report gives the worst path
+       through the clamp gates and into the ``dx`` registers.
+     - ``lane:clamp``, ``sampler:formats``; ``runs/lane_eco.rst``
+   * - E3
+     - low
+     - Nominal white (narrow Y = 940 or 3760, and 12-bit full white) gives
+       ``r >= 2^20`` and sets all three flags on ordinary peak white.
+     - Stated in the interface's out-of-range section. No change.
+     - ``lane:clamp``, ``sampler:formats``
+   * - E4
+     - low
+     - 10-bit full range scales code 1023 to 0.999268, 14 PQ codes below
+       12-bit white. This predates the change.
+     - None: the range factors are part of the frozen interface, and the
+       model follows them. Listed as a known limit.
+     - none
+   * - E5
+     - low
+     - Below ``EVALUATOR_WIDTH`` = 21 the low clamp truncates ``c0``, and
+       the lane result may differ from the model by more than 1 ULP for a
+       word whose ``c0`` is not a multiple of the dropped bits.
+     - None: the package sets W = 21, at which the evaluator keeps every
+       bit of ``c0``. The 1-ULP statement holds at that width.
+     - ``tests/cases/evaluator_width.txt``
+   * - E6
+     - low
+     - The clamp adds cells inside the fixed lane outline, whose size came
+       from the 54% target.
+     - The ECO record gives the revised lane's utilization.
+     - ``make verify-eco`` (``targets-check``), ``runs/lane_eco.rst``
+   * - E7, E8
+     - low
+     - "Outside 0 to 1" left ``r = 2^20`` open, and "the last code of the
+       curve" was not defined.
+     - The interface writes ``0 <= r < 2^20`` and names the table value at
+       ``X = 2^20 - 1``.
+     - ``lane:clamp``, ``sampler:formats``
+   * - E9
+     - low
+     - The closed lane's index bound was not given as a number.
+     - The specification gives 821 ps, measured like the period.
+     - ``runs/lane_route.rst``
+   * - E10
+     - low
+     - The specification did not say whether the top is signed off again.
+     - It is, with the revised lane's layout and views in each placement.
+     - sign-off of ``sampler_eco``
+   * - E11
+     - low
+     - Both behaviours were described without saying which one is
+       delivered.
+     - The interface names the revised lane as the delivered design and the
+       closed one as the database before the change.
+     - none
+   * - E12
+     - low
+     - It was not stated whether a stalled texel or a bubble sets a flag
+       again.
+     - A flag is set once for each valid texel, at the edge that moves it
+       into the index stage.
+     - ``lane:clamp`` (clear during a stall), the lane's other runs for
+       bubbles
