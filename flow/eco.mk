@@ -114,10 +114,12 @@ $(foreach file,final.odb final.v final.spef final_report.txt,$(eval $(SAMPLER_EC
 .PHONY: final-sampler-eco
 final-sampler-eco: $(SAMPLER_ECO_BUILD)/final.gds $(foreach file,final.odb final.v final.spef final_report.txt,$(SAMPLER_ECO_BUILD)/$(file))
 
-# Show that a moved pin fails the LEF comparison
+# Show that a moved pin fails the LEF comparison, on the final lane's view or the one named
+LEF_FAULT_VIEW ?= $(lane_BUILD)/views/lane.lef
 .PHONY: lef-check-fault
-lef-check-fault: $(lane_BUILD)/views/lane.lef
+lef-check-fault: $(LEF_FAULT_VIEW)
 	mkdir -p $(ECO)
+	python3 tests/compare_lef.py $< $<
 	python3 tests/cases/lef_bad_pin.py $< $(ECO)/lane_bad_pin.lef
 	! python3 tests/compare_lef.py $< $(ECO)/lane_bad_pin.lef
 	@echo "$@: PASS (the moved pin failed the comparison)"

@@ -13,8 +13,6 @@ gds = "build/lane_eco/final.gds"
 [frozen]
 start = "build/lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells are taken out before the clamp cells are placed and put back around them afterwards"
 
 # No stage is added, so the lane latency stays that of the closed lane
 [[goal]]

@@ -43,6 +43,13 @@ for level in lane filter sampler; do
   signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/function-$level"
 done
 
+# Revised lane: the patched copy, its model checks, and the benches and mutants of both revised designs
+step eco-source make eco-source
+step model-eco python3 build/eco/src/model/test_model.py
+for level in lane_eco sampler_eco; do
+  signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/function-$level"
+done
+
 # Lane flow through placement, with its floorplan and constraint checks
 step place-lane make place-lane
 step check-faults-lane make check-faults-lane
@@ -59,6 +66,9 @@ step synth-filter make synth-filter
 signoff_step early-filter signoff/filter.toml --early build/filter/synth.v --out "$out/early-filter"
 step synth-sampler make synth-sampler placed-views
 signoff_step early-sampler signoff/sampler.toml --early build/sampler/synth.v -D views=placed_views --out "$out/early-sampler"
+
+# The revised lane's outline and pin comparison, shown failing on a moved pin
+step lef-check-fault make lef-check-fault LEF_FAULT_VIEW=build/lane/placed_views/lane.lef
 
 
 echo
