@@ -99,11 +99,14 @@ SAMPLER_ECO_RESULTS := $(abspath $(BUILD))/sampler_eco/results/asap7/sampler/bas
 sampler_eco_FLOW = $(sampler_FLOW) WORK_HOME=$(abspath $(SAMPLER_ECO_BUILD)) \
 	ADDITIONAL_GDS='$(abspath $(LANE_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds)'
 
-$(SAMPLER_ECO_BUILD)/final.gds $(SAMPLER_ECO_BUILD)/final.def &: $(sampler_BUILD)/final.def $(LANE_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds
+# The top's layout is written out again from its unchanged database, and merged with the revised lane's GDS
+$(SAMPLER_ECO_BUILD)/final.gds $(SAMPLER_ECO_BUILD)/final.def &: $(sampler_BUILD)/final.odb $(LANE_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds \
+                                                                 flow/eco/write_def.tcl
 	rm -rf $(SAMPLER_ECO_RESULTS) $(SAMPLER_ECO_BUILD)/logs
 	mkdir -p $(SAMPLER_ECO_RESULTS) $(SAMPLER_ECO_BUILD)/logs/asap7/sampler/base
-	cp $(sampler_BUILD)/final.def $(SAMPLER_ECO_RESULTS)/6_final.def
-	cp $(sampler_BUILD)/final.def $(SAMPLER_ECO_BUILD)/final.def
+	DEF_ODB=$(sampler_BUILD)/final.odb DEF_OUT=$(SAMPLER_ECO_BUILD)/final.def \
+	$(call run-router,flow/eco/write_def.tcl,$(SAMPLER_ECO_BUILD)/write_def.log)
+	cp $(SAMPLER_ECO_BUILD)/final.def $(SAMPLER_ECO_RESULTS)/6_final.def
 	$(sampler_eco_FLOW) do-gds
 	cp $(SAMPLER_ECO_RESULTS)/6_final.gds $(SAMPLER_ECO_BUILD)/final.gds
 

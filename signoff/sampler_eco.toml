@@ -11,11 +11,12 @@ synth = "build/sampler/synth.v"
 def = "build/sampler_eco/final.def"
 gds = "build/sampler_eco/final.gds"
 
-# The top itself is not changed: only the lane's GDS and views differ
+# The top itself is not changed: its layout is written out again from the closed database, and only the
+# lane's GDS and views differ
 [frozen]
 start = "build/sampler/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 # No stage is added, so texel-in to pixel-out stays 23 edges
 [[goal]]
