@@ -96,20 +96,47 @@ so you need not load them again after one.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of each level from its final layout into
-``build/handoff/LEVEL/``, where LEVEL is ``sampler`` for the block and
+``make handoff`` collects the views of two designs from their final layouts.
+The closed design goes into ``build/handoff/closed/LEVEL/`` and the revised
+design, which is the closed design with the late change made to the lane,
+into ``build/handoff/revised/LEVEL/``. LEVEL is ``sampler`` for the block and
 ``lane`` or ``filter`` for a partition. Like the other targets, it first
 brings each final layout up to date. To take the layouts of a build folder as
-they stand, name the folder by its absolute path in ``HANDOFF_BUILD``. Take the
-``sampler`` folder for the chip. The top's GDS already holds the merged
+they stand, name the folder by its absolute path in ``HANDOFF_BUILD``. A
+timing view that is missing from such a folder, or older than its final
+database, is written from that database. Take the ``sampler`` folder of the
+design you integrate for the chip. The top's GDS already holds the merged
 partitions, and the partition folders are there for timing the top's netlist
 down through the hierarchy and for work on a partition.
 
 .. list-table::
    :header-rows: 1
 
+   * - Level
+     - Closed design
+     - Revised design
+   * - ``lane``
+     - ``build/lane``, ``constraints/lane.sdc``
+     - ``build/lane_eco``, ``constraints/lane_eco.sdc``
+   * - ``filter``
+     - ``build/filter``, ``constraints/filter.sdc``
+     - the same files as the closed design
+   * - ``sampler``
+     - ``build/sampler``, ``constraints/sampler.sdc``
+     - ``build/sampler_eco``, ``constraints/sampler.sdc``
+
+The revised top has the closed top's database, netlist and SPEF, because the
+top is not changed. Its GDS has the revised lane merged in, and its Liberty
+views are written with the revised lane's views. The file names keep the
+design names in both sets.
+
+.. list-table::
+   :header-rows: 1
+
    * - File
      - Contents
+   * - ``LEVEL.odb``
+     - the final database
    * - ``LEVEL.gds``
      - the final layout
    * - ``LEVEL.lef``
@@ -127,6 +154,10 @@ down through the hierarchy and for work on a partition.
    * - ``LEVEL_budget.csv`` (partitions)
      - the partition's rows of the partition budget table of the
        specification
+
+The databases are written at database schema revision 0.139. An OpenROAD
+release that reads only earlier revisions cannot open them, and with such a
+release you use the GDS, the abstract and the netlist instead.
 
 Each Liberty view is written in a session of its own from the routed layout
 and its extracted parasitics, in functional mode and without the input
@@ -146,7 +177,10 @@ SHA-256 prefix and its SPEF) that it was generated from. The script runs the
 level's constraints for one mode as sign-off reads them, and writes every
 command with its objects by name and its values as numbers, together with the
 comments that give the reasons of the exceptions. The file sources nothing and
-sets the clocks propagated, so you read it as it is.
+sets the clocks propagated, so you read it as it is. The revised lane's
+constraints lift the closed lane's 821 ps bound on the SRAM address, so its
+``lane_func.sdc`` times the index cycle at the full period and has no
+``set_max_delay``.
 
 The project's constraints count each port budget from the mean clock arrival
 at the block's registers. In the hand-off files every port delay counts from
@@ -155,11 +189,13 @@ input delay and taken off an output delay, the slow corner's mean for
 ``-max`` and the fast corner's for ``-min``. The mean is taken over every
 register clock pin of the clock, each pin at the midpoint of its late and
 early arrival with the derates of the constraints, as sign-off counts it, on
-the final database with its extracted parasitics. The top's mean leaves out
-the partitions' clock pins, because the top's tree brings the partitions'
-registers to the top's mean within 2 ps. Shift mode has the same clock
-network and the same means. The final layouts of this release give these
-means.
+the final database with its extracted parasitics. Each design's means come
+from its own database. The top's mean leaves out the partitions' clock pins,
+because the top's tree brings the partitions' registers to the top's mean
+within 2 ps. Shift mode has the same clock network and the same means. The
+final layouts of this release give these means, the same in both designs,
+since the late change leaves the lane's clock tree as it was (the revised
+lane's means differ by less than 0.05 ps).
 
 .. list-table::
    :header-rows: 1
@@ -216,28 +252,47 @@ Partition budgets
 ``LEVEL_budget.sdc`` holds a partition's functional constraints without those
 on its inner pins (in the lane, the bound on the SRAM address), so it holds
 the clock, the derates, the drive and load, and the port delays that the top
-gives the partition. It counts from the clock port like the other files, with
-the mean arrivals of the closed partition, against which the top's clock is
-balanced. A revised partition is therefore held to the same figures at its
-clock pin. The generator checks that the constraints give every port of each
-row of the specification's table the outside budget of that row, and stops if
-one differs. A row that names no port covers the functional ports of its
-direction, since the table gives no budget for the clock and scan ports.
+gives the partition. It counts from the clock port like the other files. The
+top's clock is balanced against the closed partition's means, so a revised
+partition is held to the closed partition's figures at its clock pin.
+``make handoff`` therefore times the closed lane's budget file against the
+final netlist and SPEF of both the closed and the revised lane, and the
+revised set's own budget file against the revised lane. The generator checks
+that the constraints give every port of each row of the specification's table
+the outside budget of that row, and stops if one differs. A row that names no
+port covers the functional ports of its direction, since the table gives no
+budget for the clock and scan ports.
 
 Checks
 ~~~~~~
 
-``make handoff`` ends by checking that every file is present and not empty,
-that each Liberty view of the top has both clock pins and the arcs of the
-texel, pixel and register ports, and that every view reads in fresh sessions
-of the open tools. For each level, each of its SDC files is read at each
-corner in a fresh ``sta`` session with the Liberty of that corner, the
-netlist and the SPEF, and the worst paths are reported. Each abstract is read
-in a fresh ``openroad`` session, and its signal pins must match those of the
-level's three Liberty views. A session fails on a missing file, an error, a
-line it cannot parse, any warning (such as an unmatched port, pin, clock or
-net), or a missing report. The kit's own Liberty warnings are the only ones
-allowed. The logs go to ``build/handoff_logs/``.
+``make handoff`` ends by checking both sets. Every file must be present and
+not empty, and each Liberty view of the top must have both clock pins and the
+arcs of the texel, pixel and register ports. Every view must then read in a
+fresh session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Checks
+   * - ``sta``, for each SDC file of a level at each corner
+     - the Liberty of that corner, the netlist, the SPEF and the SDC read,
+       and the worst paths are reported
+   * - ``openroad``, for each abstract
+     - the signal pins match those of the level's three Liberty views
+   * - the router, for each database
+     - the database holds the level's block, with the abstract's outline
+   * - KLayout, for each GDS
+     - the GDS has the level as its only top cell, with the abstract's
+       outline, and each partition cell in the top's GDS has the instances
+       and shapes of the partition's own GDS in the same set
+
+A session fails on a missing file, an error, a line it cannot parse, any
+warning (such as an unmatched port, pin, clock or net), or a missing report.
+The kit's own Liberty warnings are the only ones allowed. The logs go to
+``build/handoff_logs/``. A budget check also fails on a negative slack from
+an input or to an output, setup at SS or hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -245,19 +300,21 @@ allowed. The logs go to ``build/handoff_logs/``.
    * - Command
      - Checks
    * - ``make handoff-check HANDOFF_CHECK_DIR=folder``
-     - the same checks on a copy you received
+     - the same checks on a copy you received, with ``closed`` and
+       ``revised`` in the folder (``HANDOFF_SETS=revised`` for one set)
    * - ``make handoff-budget BUDGET_BUILD=build/lane_eco``
-     - the lane's budget SDC against ``final.v`` and ``final.spef`` of that
-       build folder, which must read cleanly and meet setup at SS and hold at
-       FF on every path from an input or to an output (``BUDGET_LEVEL=filter``
-       for the filter)
+     - the closed lane's budget SDC against ``final.v`` and ``final.spef`` of
+       that build folder (``BUDGET_LEVEL=filter`` for the filter,
+       ``BUDGET_SET=revised`` for the revised set's file)
    * - ``make handoff-fault``
-     - a damaged copy of the lane's views (a renamed port, a cut-off line, an
-       unknown clock, a renamed SPEF net and a missing Liberty view), which
-       must fail with each fault named
+     - a damaged copy of the closed lane's views (a renamed port, a cut-off
+       line, an unknown clock, a renamed SPEF net, a missing Liberty view, and
+       a database and a GDS cut short), which must fail with each fault
+       named, and the closed top's GDS read with the revised lane, which must
+       fail
    * - ``make handoff-budget-fault``
-     - the lane's budget with 300 ps more outside for the texel inputs, which
-       must fail
+     - the closed lane's budget with 300 ps more outside for the texel
+       inputs, which must fail
 
 Known limits of this version
 ----------------------------

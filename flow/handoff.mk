@@ -5,11 +5,22 @@ HANDOFF_LOGS := $(BUILD)/handoff_logs
 # Folder of the final layouts to hand off. Given as an absolute path, it matches no rule of the flow, so the
 # layouts are taken as they stand instead of being brought up to date first.
 HANDOFF_BUILD := $(BUILD)
+HANDOFF_SETS := closed revised
 HANDOFF_LEVELS := lane filter sampler
 HANDOFF_PARTITIONS := lane filter
 HANDOFF_TOP := sampler
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+
+# Build folder of each design: the closed one, and the revised one with the lane's ECO
+HANDOFF_FOLDER_closed_lane := lane
+HANDOFF_FOLDER_closed_filter := filter
+HANDOFF_FOLDER_closed_sampler := sampler
+HANDOFF_FOLDER_revised_lane := lane_eco
+HANDOFF_FOLDER_revised_filter := filter
+HANDOFF_FOLDER_revised_sampler := sampler_eco
+handoff-source = $(HANDOFF_BUILD)/$(HANDOFF_FOLDER_$(1)_$(2))
+handoff-constraints = constraints/$(if $(filter revised_lane,$(1)_$(2)),lane_eco,$(2)).sdc
 
 # Cell Liberty of each corner, and the SRAMs' typical view in the lane
 HANDOFF_LIBERTY_slow := $(SLOW_LIBERTY)
@@ -18,92 +29,134 @@ HANDOFF_LIBERTY_fast := $(subst _SS_,_FF_,$(SLOW_LIBERTY))
 HANDOFF_MACRO_LIBERTY_lane := $(SRAM_LIBERTY)
 HANDOFF_TECH_LEF := $(firstword $(CELL_LEF))
 
-# Liberty of a level's final netlist, with the partitions' views of the build: $(call handoff-build-liberty,level,corner)
-handoff-build-liberty = $(HANDOFF_LIBERTY_$(2)) $(HANDOFF_MACRO_LIBERTY_$(1)) \
-  $(if $(filter $(HANDOFF_TOP),$(1)),$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_BUILD)/$(partition)/views/$(partition)_$(2).lib))
+# Partition views of one set's top at one corner: $(call handoff-partition-views,set,corner)
+handoff-partition-views = $(foreach partition,$(HANDOFF_PARTITIONS),\
+                            $(call handoff-source,$(1),$(partition))/views/$(partition)_$(2).lib)
 
-# Views of the routed top, one session a corner, by the partitions' abstract script. The partitions' final
-# views of the same corner stand in for the slow ones that the top's flow reads. The rules are written out here,
-# since this file is read before the partition-view macro and the top's flow command are defined.
-define top-view
-$(BUILD)/sampler/views/sampler_$(1).lib: $(BUILD)/sampler/final.odb flow/sampler/abstract.tcl \
-    $(BUILD)/lane/views/lane_$(1).lib $(BUILD)/filter/views/filter_$(1).lib
+# Liberty of a design's final netlist, with its partitions' views: $(call handoff-build-liberty,set,level,corner)
+handoff-build-liberty = $(HANDOFF_LIBERTY_$(3)) $(HANDOFF_MACRO_LIBERTY_$(2)) \
+  $(if $(filter $(HANDOFF_TOP),$(2)),$(call handoff-partition-views,$(1),$(3)))
+
+# Timing view and outline of a final layout at one corner, by the partitions' abstract script in the flow
+# named. The rules are written out here, since this file is read before the partition-view macro and the
+# flow commands are defined. $(call handoff-view,design,corner,flow corner,folder,flow,prerequisites)
+define handoff-view
+$(4)/views/$(1)_$(2).lib: $(4)/final.odb $(6)
 	rm -f $$@
-	$$(sampler_FLOW) CORNER=$(2) CORNERS= run RUN_SCRIPT=$(CURDIR)/flow/sampler/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_extracted_$(1) ABSTRACT_CORNER=$(1) ABSTRACT_DB=$(abspath $(BUILD)/sampler/final.odb) \
-	  ABSTRACT_PARASITICS=extracted ABSTRACT_DIR=$(abspath $(BUILD)/sampler/views) \
-	  ADDITIONAL_LIBS='$(abspath $(BUILD)/lane/views/lane_$(1).lib $(BUILD)/filter/views/filter_$(1).lib)'
+	$$($(5)_FLOW) CORNER=$(3) CORNERS= run RUN_SCRIPT=$(CURDIR)/flow/sampler/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_extracted_$(2) ABSTRACT_CORNER=$(2) ABSTRACT_DB=$(abspath $(4)/final.odb) \
+	  ABSTRACT_PARASITICS=extracted ABSTRACT_DIR=$(abspath $(4)/views) \
+	  $(if $(filter %.lib,$(6)),ADDITIONAL_LIBS='$(abspath $(filter %.lib,$(6)))')
 	test -s $$@
 endef
 
-$(eval $(call top-view,slow,WC))
-$(eval $(call top-view,typical,TC))
-$(eval $(call top-view,fast,BC))
-$(BUILD)/sampler/views/sampler.lef: $(BUILD)/sampler/views/sampler_slow.lib
+# Views of a routed top, which read the partitions' final views of the same corner in place of the slow ones
+# that the top's flow reads: $(call top-view,corner,flow corner,top folder,lane folder,flow)
+define top-view
+$(call handoff-view,sampler,$(1),$(2),$(3),$(5),$(4)/views/lane_$(1).lib $(HANDOFF_BUILD)/filter/views/filter_$(1).lib flow/sampler/abstract.tcl)
+endef
 
-# Copies of one level's layout, netlist, parasitics and views, and its constraints: $(call handoff-level,level)
+HANDOFF_VIEW_CORNERS := slow:WC typical:TC fast:BC
+handoff-corner = $(word 1,$(subst :, ,$(1)))
+handoff-flow-corner = $(word 2,$(subst :, ,$(1)))
+$(foreach corner,$(HANDOFF_VIEW_CORNERS),\
+  $(eval $(call top-view,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/sampler,$(HANDOFF_BUILD)/lane,sampler))\
+  $(eval $(call top-view,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/sampler_eco,$(HANDOFF_BUILD)/lane_eco,sampler_eco)))
+$(HANDOFF_BUILD)/sampler/views/sampler.lef: $(HANDOFF_BUILD)/sampler/views/sampler_slow.lib
+$(HANDOFF_BUILD)/sampler_eco/views/sampler.lef: $(HANDOFF_BUILD)/sampler_eco/views/sampler_slow.lib
+
+# Partition views of layouts taken as they stand, made from the final database where one is missing or older.
+# The flow's own rules cover the build folder.
+ifneq ($(HANDOFF_BUILD),$(BUILD))
+$(foreach corner,$(HANDOFF_VIEW_CORNERS),\
+  $(eval $(call handoff-view,lane,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/lane,lane,))\
+  $(eval $(call handoff-view,filter,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/filter,filter,))\
+  $(eval $(call handoff-view,lane,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/lane_eco,lane_eco,)))
+$(HANDOFF_BUILD)/lane/views/lane.lef: $(HANDOFF_BUILD)/lane/views/lane_slow.lib
+$(HANDOFF_BUILD)/filter/views/filter.lef: $(HANDOFF_BUILD)/filter/views/filter_slow.lib
+$(HANDOFF_BUILD)/lane_eco/views/lane.lef: $(HANDOFF_BUILD)/lane_eco/views/lane_slow.lib
+endif
+
+# Copies of one design's database, layout, netlist, parasitics and views, and its constraints:
+# $(call handoff-level,set,level)
 define handoff-level
-$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(2)/$(2).odb: $(call handoff-source,$(1),$(2))/final.odb
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(2)/$(2).gds: $(call handoff-source,$(1),$(2))/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2).v: $(call handoff-source,$(1),$(2))/final.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
 # The routed timing report writes the extracted parasitics beside the final database
-$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_BUILD)/$(1)/final_report.txt
+$(HANDOFF)/$(1)/$(2)/$(2).spef: $(call handoff-source,$(1),$(2))/final_report.txt
 	mkdir -p $$(@D)
-	cp $(HANDOFF_BUILD)/$(1)/final.spef $$@
+	cp $(call handoff-source,$(1),$(2))/final.spef $$@
 
 # Every corner's session writes the outline again, so copy it after the last
-$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_BUILD)/$(1)/views/$(1).lef $(HANDOFF_CORNERS:%=$(HANDOFF_BUILD)/$(1)/views/$(1)_%.lib)
+$(HANDOFF)/$(1)/$(2)/$(2).lef: $(call handoff-source,$(1),$(2))/views/$(2).lef \
+    $(HANDOFF_CORNERS:%=$(call handoff-source,$(1),$(2))/views/$(2)_%.lib)
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_BUILD)/$(1)/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(call handoff-source,$(1),$(2))/views/$(2)_%.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 
 # Mean clock arrival at the registers of the final layout, at the slow and fast corners
-$(HANDOFF_LOGS)/$(1)/arrival_%.txt: $(HANDOFF_BUILD)/$(1)/final.odb $(HANDOFF_BUILD)/$(1)/final_report.txt \
-    constraints/$(1).sdc flow/scripts/handoff_arrival.tcl \
-    $(if $(filter $(HANDOFF_TOP),$(1)),$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_BUILD)/$(partition)/views/$(partition)_%.lib))
+$(HANDOFF_LOGS)/$(1)/$(2)/arrival_%.txt: $(call handoff-source,$(1),$(2))/final.odb \
+    $(call handoff-source,$(1),$(2))/final_report.txt $(call handoff-constraints,$(1),$(2)) constraints/$(2).sdc \
+    flow/scripts/handoff_arrival.tcl \
+    $(if $(filter $(HANDOFF_TOP),$(2)),$(call handoff-partition-views,$(1),%))
 	mkdir -p $$(@D)
-	HANDOFF_CORNER=$$* HANDOFF_LIBERTY='$$(call handoff-build-liberty,$(1),$$*)' HANDOFF_DB=$(HANDOFF_BUILD)/$(1)/final.odb \
-	HANDOFF_SDC=constraints/$(1).sdc HANDOFF_SPEF=$(HANDOFF_BUILD)/$(1)/final.spef \
-	HANDOFF_PARTITIONS='$(HANDOFF_PARTITIONS)' HANDOFF_ARRIVALS=$$@.new \
-	$$(call run-router,flow/scripts/handoff_arrival.tcl,$(HANDOFF_LOGS)/$(1)/arrival_$$*.log)
+	HANDOFF_CORNER=$$* HANDOFF_LIBERTY='$$(call handoff-build-liberty,$(1),$(2),$$*)' \
+	HANDOFF_DB=$(call handoff-source,$(1),$(2))/final.odb HANDOFF_SDC=$(call handoff-constraints,$(1),$(2)) \
+	HANDOFF_SPEF=$(call handoff-source,$(1),$(2))/final.spef HANDOFF_PARTITIONS='$(HANDOFF_PARTITIONS)' \
+	HANDOFF_ARRIVALS=$$@.new $$(call run-router,flow/scripts/handoff_arrival.tcl,$(HANDOFF_LOGS)/$(1)/$(2)/arrival_$$*.log)
 	mv $$@.new $$@
 
 # Constraints of each mode that read on their own, and a partition's budgets from the top
-HANDOFF_SDC_$(1) := $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/$(1)_%.sdc) \
-  $(if $(filter $(1),$(HANDOFF_PARTITIONS)),$(HANDOFF)/$(1)/$(1)_budget.sdc)
-$$(HANDOFF_SDC_$(1)) &: $(HANDOFF_LOGS)/$(1)/arrival_slow.txt $(HANDOFF_LOGS)/$(1)/arrival_fast.txt \
-    constraints/$(1).sdc flow/scripts/handoff_sdc.tcl \
-    $(if $(filter $(1),$(HANDOFF_PARTITIONS)),$(HANDOFF)/$(1)/$(1)_budget.csv)
-	mkdir -p $(HANDOFF)/$(1)
-	HANDOFF_LEVEL=$(1) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_MODES='$(HANDOFF_MODES)' \
-	HANDOFF_LIBERTY='$$(call handoff-build-liberty,$(1),slow)' HANDOFF_DB=$(HANDOFF_BUILD)/$(1)/final.odb \
-	HANDOFF_DB_SUM=$$$$(sha256sum $(HANDOFF_BUILD)/$(1)/final.odb | cut -c1-16) HANDOFF_SPEF=$(HANDOFF_BUILD)/$(1)/final.spef \
-	HANDOFF_SLOW_ARRIVALS=$(HANDOFF_LOGS)/$(1)/arrival_slow.txt HANDOFF_FAST_ARRIVALS=$(HANDOFF_LOGS)/$(1)/arrival_fast.txt \
-	$(if $(filter $(1),$(HANDOFF_PARTITIONS)),HANDOFF_BUDGET_TABLE=$(HANDOFF)/$(1)/$(1)_budget.csv) \
-	$$(call run-router,flow/scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)/sdc.log)
+HANDOFF_SDC_$(1)_$(2) := $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/$(2)/$(2)_%.sdc) \
+  $(if $(filter $(2),$(HANDOFF_PARTITIONS)),$(HANDOFF)/$(1)/$(2)/$(2)_budget.sdc)
+$$(HANDOFF_SDC_$(1)_$(2)) &: $(HANDOFF_LOGS)/$(1)/$(2)/arrival_slow.txt $(HANDOFF_LOGS)/$(1)/$(2)/arrival_fast.txt \
+    $(call handoff-constraints,$(1),$(2)) constraints/$(2).sdc flow/scripts/handoff_sdc.tcl \
+    $(if $(filter $(2),$(HANDOFF_PARTITIONS)),$(HANDOFF)/$(1)/$(2)/$(2)_budget.csv)
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	HANDOFF_LEVEL=$(2) HANDOFF_SDC=$(call handoff-constraints,$(1),$(2)) HANDOFF_DIR=$(HANDOFF)/$(1)/$(2) \
+	HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_LIBERTY='$$(call handoff-build-liberty,$(1),$(2),slow)' \
+	HANDOFF_DB=$(call handoff-source,$(1),$(2))/final.odb \
+	HANDOFF_DB_SUM=$$$$(sha256sum $(call handoff-source,$(1),$(2))/final.odb | cut -c1-16) \
+	HANDOFF_SPEF=$(call handoff-source,$(1),$(2))/final.spef \
+	HANDOFF_SLOW_ARRIVALS=$(HANDOFF_LOGS)/$(1)/$(2)/arrival_slow.txt HANDOFF_FAST_ARRIVALS=$(HANDOFF_LOGS)/$(1)/$(2)/arrival_fast.txt \
+	$(if $(filter $(2),$(HANDOFF_PARTITIONS)),HANDOFF_BUDGET_TABLE=$(HANDOFF)/$(1)/$(2)/$(2)_budget.csv) \
+	$$(call run-router,flow/scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)/$(2)/sdc.log)
 
 # A partition's rows of the specification's budget table
-$(HANDOFF)/$(1)/$(1)_budget.csv: doc/spec.rst flow/scripts/handoff_budgets.py
+$(HANDOFF)/$(1)/$(2)/$(2)_budget.csv: doc/spec.rst flow/scripts/handoff_budgets.py
 	mkdir -p $$(@D)
-	python3 flow/scripts/handoff_budgets.py doc/spec.rst $(1) $$@.new
+	python3 flow/scripts/handoff_budgets.py doc/spec.rst $(2) $$@.new
 	mv $$@.new $$@
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,closed,$(level))))
+$(foreach level,lane sampler,$(eval $(call handoff-level,revised,$(level))))
 
-HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
-                   $(foreach suffix,.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc),\
-                     $(HANDOFF)/$(level)/$(level)$(suffix))) \
-                 $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF)/$(partition)/$(partition)_budget.sdc \
-                   $(HANDOFF)/$(partition)/$(partition)_budget.csv)
+# The revised design carries the closed filter
+$(HANDOFF)/revised/filter/%: $(HANDOFF)/closed/filter/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Files of a set, below its folder
+HANDOFF_SET_FILES := $(foreach level,$(HANDOFF_LEVELS),\
+                       $(foreach suffix,.odb .gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc),\
+                         $(level)/$(level)$(suffix))) \
+                     $(foreach partition,$(HANDOFF_PARTITIONS),$(partition)/$(partition)_budget.sdc \
+                       $(partition)/$(partition)_budget.csv)
+HANDOFF_FILES := $(foreach set,$(HANDOFF_SETS),$(HANDOFF_SET_FILES:%=$(HANDOFF)/$(set)/%))
 
 # Find a timing arc of a port against a clock in a Liberty file, with awk
 liberty-arc = /^ *pin\(/ { inside = index($$0, "pin(\"" port "\")") > 0 } \
@@ -112,29 +165,32 @@ liberty-arc = /^ *pin\(/ { inside = index($$0, "pin(\"" port "\")") > 0 } \
   END { exit !found }
 
 # Every file present and non-empty, and the top's clock pins and port arcs at each corner:
-# $(call handoff-check,folder)
+# $(call handoff-check,set folders)
 HANDOFF_CLOCKS := clk cfg_clk
 HANDOFF_ARCS := setup_rising:tex_valid:clk rising_edge:pix_valid:clk setup_rising:reg_req:cfg_clk rising_edge:reg_ack:cfg_clk
 define handoff-check
-	@for file in $(HANDOFF_FILES:$(HANDOFF)/%=$(1)/%); do \
-	  test -s $$file || { echo "$@: FAIL ($$file is missing or empty)"; exit 1; }; \
-	  echo "$$(stat -c %s $$file) $$file"; \
-	done
-	@for corner in $(HANDOFF_CORNERS); do \
-	  library=$(1)/sampler/sampler_$$corner.lib; \
-	  for clock in $(HANDOFF_CLOCKS); do \
-	    grep -q "pin(\"$$clock\")" $$library || { echo "$@: FAIL (no clock pin $$clock in $$library)"; exit 1; }; \
+	@for folder in $(1); do \
+	  for file in $(HANDOFF_SET_FILES:%=$$folder/%); do \
+	    test -s $$file || { echo "$@: FAIL ($$file is missing or empty)"; exit 1; }; \
+	    echo "$$(stat -c %s $$file) $$file"; \
 	  done; \
-	  for arc in $(HANDOFF_ARCS); do \
-	    IFS=: read type port clock <<< "$$arc"; \
-	    awk -v port="$$port" -v clock="$$clock" -v type="$$type" '$(liberty-arc)' $$library \
-	      || { echo "$@: FAIL (no $$type arc of $$port on $$clock in $$library)"; exit 1; }; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    library=$$folder/sampler/sampler_$$corner.lib; \
+	    for clock in $(HANDOFF_CLOCKS); do \
+	      grep -q "pin(\"$$clock\")" $$library || { echo "$@: FAIL (no clock pin $$clock in $$library)"; exit 1; }; \
+	    done; \
+	    for arc in $(HANDOFF_ARCS); do \
+	      IFS=: read type port clock <<< "$$arc"; \
+	      awk -v port="$$port" -v clock="$$clock" -v type="$$type" '$(liberty-arc)' $$library \
+	        || { echo "$@: FAIL (no $$type arc of $$port on $$clock in $$library)"; exit 1; }; \
+	    done; \
 	  done; \
+	  echo "Files and the top's arcs of $$folder: present"; \
 	done
-	@echo "Files and the top's arcs: present"
 endef
 
-# Read each view in fresh sessions of the open timer, and each abstract in one of the open database:
+# Read each view in fresh sessions of the open timer, each abstract in one of the open database, each
+# database in one of the router and each GDS in one of the layout viewer:
 # $(call handoff-read,folder,levels,logs,more options)
 define handoff-read
 	HANDOFF_LIBERTY_slow='$(HANDOFF_LIBERTY_slow)' HANDOFF_LIBERTY_typical='$(HANDOFF_LIBERTY_typical)' \
@@ -142,59 +198,89 @@ define handoff-read
 	python3 flow/scripts/handoff_read.py --folder $(1) --logs $(3) $(if $(2),--levels $(2)) --modes $(HANDOFF_MODES) \
 	  --partitions $(HANDOFF_PARTITIONS) --top $(HANDOFF_TOP) --tech-lef $(HANDOFF_TECH_LEF) --kit $(PLATFORM_DIR) \
 	  --macro-liberty $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MACRO_LIBERTY_$(level):%=$(level)=%)) \
-	  --jobs $(NUM_CORES) $(4)
+	  --router $(FLOW_ROUTER) --jobs $(NUM_CORES) $(4)
 endef
 
-# Views that a chip team takes of each level
+# Time a partition's budget SDC from a set against the final netlist and parasitics of a build folder:
+# $(call handoff-budget-run,set folder,partition,build folder,logs)
+define handoff-budget-run
+	@for file in $(1)/$(2)/$(2)_budget.sdc $(3)/final.v $(3)/final.spef; do \
+	  test -s $$file || { echo "$@: FAIL ($$file is missing or empty)"; exit 1; }; \
+	done
+	$(call handoff-read,$(1),,$(4),--budget $(2) --database $(3))
+	@echo "Budget SDC of $(2) from $(1), timed against $(3): PASS"
+endef
+
+# Views that a chip team takes of each design. The closed lane's budgets, which the top was built for, are
+# timed against both lanes.
 .PHONY: handoff handoff-check handoff-fault handoff-budget handoff-budget-fault
 handoff: $(HANDOFF_FILES)
-	$(call handoff-check,$(HANDOFF))
-	$(call handoff-read,$(HANDOFF),$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read)
+	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF)/%))
+	$(call handoff-read,$(HANDOFF)/closed,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/closed)
+	$(call handoff-read,$(HANDOFF)/revised,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/revised)
+	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane,$(HANDOFF_LOGS)/budget/closed_lane)
+	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/closed_lane_eco)
+	$(call handoff-budget-run,$(HANDOFF)/revised,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/revised_lane_eco)
 	@echo "$@: PASS"
 
 # Check a hand-off folder without building it
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 handoff-check:
-	$(call handoff-check,$(HANDOFF_CHECK_DIR))
-	$(call handoff-read,$(HANDOFF_CHECK_DIR),$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/check)
+	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF_CHECK_DIR)/%))
+	@for set in $(HANDOFF_SETS); do \
+	  $(call handoff-read,$(HANDOFF_CHECK_DIR)/$$set,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/check/$$set) || exit 1; \
+	done
 	@echo "$@: PASS"
 
-# Show that the read check fails on a damaged copy of the lane's views, with each fault named
+# Show that the read check fails on a damaged copy of the closed lane's views, with each fault named, and on
+# a top whose GDS carries the other lane, and that the constraints generator stops on a bound it cannot lift
 HANDOFF_DAMAGED := $(HANDOFF_LOGS)/damaged
 define handoff-reported
-	@grep -qF -- "$(1)" $(HANDOFF_DAMAGED)/read.txt || { echo "$@: FAIL ($(1) not reported)"; exit 1; }
+	@grep -qF -- "$(1)" $(HANDOFF_DAMAGED)/$(2) || { echo "$@: FAIL ($(1) not reported)"; exit 1; }
 	@echo "Reported: $(1)"
 endef
 handoff-fault:
 	rm -rf $(HANDOFF_DAMAGED)
-	mkdir -p $(HANDOFF_DAMAGED)
-	cp -r $(HANDOFF)/lane $(HANDOFF_DAMAGED)/lane
+	mkdir -p $(HANDOFF_DAMAGED)/mixed
+	cp -r $(HANDOFF)/closed/lane $(HANDOFF_DAMAGED)/lane
 	python3 tests/cases/handoff_bad_views.py $(HANDOFF_DAMAGED)/lane
 	@echo "Reading the damaged views, which must fail"
 	! $(call handoff-read,$(HANDOFF_DAMAGED),lane,$(HANDOFF_DAMAGED)/logs) | tee $(HANDOFF_DAMAGED)/read.txt
-	$(call handoff-reported,port 'texel_valid_renamed' not found)
-	$(call handoff-reported,incomplete command at end of file)
-	$(call handoff-reported,clock 'core_clock' not found)
-	$(call handoff-reported,lane.spef)
-	$(call handoff-reported,lane_typical.lib is missing)
+	$(call handoff-reported,port 'texel_valid_renamed' not found,read.txt)
+	$(call handoff-reported,incomplete command at end of file,read.txt)
+	$(call handoff-reported,clock 'core_clock' not found,read.txt)
+	$(call handoff-reported,lane.spef,read.txt)
+	$(call handoff-reported,lane_typical.lib is missing,read.txt)
+	$(call handoff-reported,FAIL lane database,read.txt)
+	$(call handoff-reported,FAIL lane gds,read.txt)
+	ln -s $(abspath $(HANDOFF)/closed/sampler) $(abspath $(HANDOFF)/closed/filter) $(HANDOFF_DAMAGED)/mixed/
+	ln -s $(abspath $(HANDOFF)/revised/lane) $(HANDOFF_DAMAGED)/mixed/lane
+	@echo "Reading the closed top's GDS against the revised lane, which must fail"
+	! $(call handoff-read,$(HANDOFF_DAMAGED)/mixed,sampler,$(HANDOFF_DAMAGED)/mixed_logs,--kinds gds) \
+	  | tee $(HANDOFF_DAMAGED)/mixed.txt
+	$(call handoff-reported,cell lane has,mixed.txt)
+	@echo "Writing constraints that lift a bound the lane never sets, which must fail"
+	! HANDOFF_LEVEL=lane HANDOFF_SDC=tests/cases/handoff_bad_unset.sdc HANDOFF_DIR=$(HANDOFF_DAMAGED) HANDOFF_MODES=func \
+	  HANDOFF_LIBERTY='$(call handoff-build-liberty,closed,lane,slow)' HANDOFF_DB=$(call handoff-source,closed,lane)/final.odb \
+	  HANDOFF_DB_SUM=none HANDOFF_SPEF=$(call handoff-source,closed,lane)/final.spef \
+	  HANDOFF_SLOW_ARRIVALS=$(HANDOFF_LOGS)/closed/lane/arrival_slow.txt HANDOFF_FAST_ARRIVALS=$(HANDOFF_LOGS)/closed/lane/arrival_fast.txt \
+	  $(call run-router,flow/scripts/handoff_sdc.tcl,$(HANDOFF_DAMAGED)/unset.txt)
+	$(call handoff-reported,no such exception,unset.txt)
 	@echo "$@: PASS (the damaged views failed the read check)"
 
-# Time a partition's budget SDC from the hand-off against the final netlist and parasitics of a build folder,
-# such as a revised layout: make handoff-budget BUDGET_BUILD=build/lane_eco
+# Time a partition's budget SDC from a set of the hand-off against the final netlist and parasitics of a build
+# folder, such as a revised layout: make handoff-budget BUDGET_BUILD=build/lane_eco
+BUDGET_SET := closed
 BUDGET_LEVEL := lane
 BUDGET_BUILD := $(HANDOFF_BUILD)/$(BUDGET_LEVEL)
 handoff-budget:
-	@for file in $(HANDOFF_CHECK_DIR)/$(BUDGET_LEVEL)/$(BUDGET_LEVEL)_budget.sdc $(BUDGET_BUILD)/final.v $(BUDGET_BUILD)/final.spef; do \
-	  test -s $$file || { echo "$@: FAIL ($$file is missing or empty)"; exit 1; }; \
-	done
-	$(call handoff-read,$(HANDOFF_CHECK_DIR),,$(HANDOFF_LOGS)/budget_$(notdir $(BUDGET_BUILD)),--budget $(BUDGET_LEVEL) --database $(BUDGET_BUILD))
-	@echo "$@: PASS ($(BUDGET_LEVEL) budget met by $(BUDGET_BUILD))"
+	$(call handoff-budget-run,$(HANDOFF_CHECK_DIR)/$(BUDGET_SET),$(BUDGET_LEVEL),$(BUDGET_BUILD),$(HANDOFF_LOGS)/budget/$(BUDGET_SET)_$(notdir $(BUDGET_BUILD)))
 
 # Show that the budget check fails where the texel inputs take 300 ps more outside than the lane was built for
 handoff-budget-fault:
 	rm -rf $(HANDOFF_LOGS)/budget_damaged
 	mkdir -p $(HANDOFF_LOGS)/budget_damaged/$(BUDGET_LEVEL)
-	cp $(HANDOFF_CHECK_DIR)/$(BUDGET_LEVEL)/$(BUDGET_LEVEL)_budget.sdc $(HANDOFF_LOGS)/budget_damaged/$(BUDGET_LEVEL)
+	cp $(HANDOFF_CHECK_DIR)/$(BUDGET_SET)/$(BUDGET_LEVEL)/$(BUDGET_LEVEL)_budget.sdc $(HANDOFF_LOGS)/budget_damaged/$(BUDGET_LEVEL)
 	python3 tests/cases/handoff_bad_budget.py $(HANDOFF_LOGS)/budget_damaged/$(BUDGET_LEVEL)/$(BUDGET_LEVEL)_budget.sdc
 	@echo "Timing the raised budget, which must fail"
 	! $(call handoff-read,$(HANDOFF_LOGS)/budget_damaged,,$(HANDOFF_LOGS)/budget_damaged/logs,--budget $(BUDGET_LEVEL) --database $(BUDGET_BUILD)) \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views read in fresh timing sessions"""
+"""Hand-off views read in fresh sessions"""
 
 import argparse
 import os
@@ -11,6 +11,7 @@ from pathlib import Path
 
 SCRIPTS = Path(__file__).resolve().parent
 CORNERS = {"slow": ["max"], "typical": ["max", "min"], "fast": ["min"]}
+KINDS = ["timing", "abstract", "database", "gds"]
 TIME_LIMIT = 900
 
 
@@ -31,6 +32,8 @@ def run_session(session, logs):
         output, status = result.stdout, result.returncode
     except subprocess.TimeoutExpired as expired:
         output, status = (expired.stdout or b"").decode(errors="replace"), "time-out"
+    except OSError as error:
+        output, status = f"FAIL: {error}", "not started"
     log.write_text(output)
     return session, output, status, log
 
@@ -80,6 +83,8 @@ def main():
     parser.add_argument("--kit", required=True, help="kit folder, whose Liberty warnings are its own")
     parser.add_argument("--budget", help="time this partition's budget SDC against --database")
     parser.add_argument("--database", type=Path, help="build folder with final.v and final.spef")
+    parser.add_argument("--kinds", nargs="+", choices=KINDS, default=KINDS, help="sessions to run for each level")
+    parser.add_argument("--router", help="program that reads the databases")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -107,25 +112,54 @@ def main():
                                      folder / level / f"{level}_budget.sdc", CORNERS[corner])
             session["budget"] = True
             sessions.append(session)
+    if "database" in arguments.kinds and arguments.levels and not arguments.router:
+        sys.exit("--router is needed to read the databases")
     for level in arguments.levels:
         # Every SDC of the level at every corner, on the level's own netlist and parasitics
         files = list(arguments.modes) + (["budget"] if level in arguments.partitions else [])
-        for name in files:
+        for name in files if "timing" in arguments.kinds else []:
             for corner, bounds in CORNERS.items():
                 sessions.append(timing_session(f"{level} {name} {corner}", liberty(level, corner),
                                                folder / level / f"{level}.v", level, folder / level / f"{level}.spef",
                                                folder / level / f"{level}_{name}.sdc", bounds))
 
         # The abstract against the pins of each Liberty view
-        sessions.append({
-            "label": f"{level} abstract",
-            "command": ["openroad", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "handoff_lef.tcl")],
-            "environment": {"READ_LEVEL": level, "READ_TECH_LEF": str(arguments.tech_lef),
-                            "READ_LEF": str(folder / level / f"{level}.lef"),
-                            "READ_LIBERTY": " ".join(str(folder / level / f"{level}_{corner}.lib") for corner in CORNERS)},
-            "result": f"Abstract {level}:",
-            "results": 1,
-        })
+        if "abstract" in arguments.kinds:
+            sessions.append({
+                "label": f"{level} abstract",
+                "command": ["openroad", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "handoff_lef.tcl")],
+                "environment": {"READ_LEVEL": level, "READ_TECH_LEF": str(arguments.tech_lef),
+                                "READ_LEF": str(folder / level / f"{level}.lef"),
+                                "READ_LIBERTY": " ".join(str(folder / level / f"{level}_{corner}.lib")
+                                                         for corner in CORNERS)},
+                "result": f"Abstract {level}:",
+                "results": 1,
+            })
+
+        # The database, whose schema only the router reads, against the outline of the abstract
+        if "database" in arguments.kinds:
+            sessions.append({
+                "label": f"{level} database",
+                "command": [arguments.router, "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "handoff_db.tcl")],
+                "environment": {"READ_LEVEL": level, "READ_DB": str(folder / level / f"{level}.odb"),
+                                "READ_LEF": str(folder / level / f"{level}.lef")},
+                "result": f"Database {level}:",
+                "results": 1,
+            })
+
+        # The GDS against the outline, and the top's partition cells against the partitions' own GDS
+        if "gds" in arguments.kinds:
+            partitions = arguments.partitions if level == arguments.top else []
+            sessions.append({
+                "label": f"{level} gds",
+                "command": ["klayout", "-b", "-r", str(SCRIPTS / "handoff_gds.py")],
+                "environment": {"READ_LEVEL": level, "READ_GDS": str(folder / level / f"{level}.gds"),
+                                "READ_LEF": str(folder / level / f"{level}.lef"),
+                                "READ_PARTITIONS": " ".join(f"{part}={folder / part / f'{part}.gds'}"
+                                                            for part in partitions)},
+                "result": f"GDS {level}:",
+                "results": 1,
+            })
     if not sessions:
         sys.exit("no session to run: give --levels or --budget")
 

@@ -27,10 +27,16 @@ dict for {clock mean} $arrivals(-max) {
   puts [format "Mean arrival of %s: %.1f ps slow, %.1f ps fast" $clock $mean [dict get $arrivals(-min) $clock]]
 }
 
-# Lines of the constraints, for the comments that go with each command
-set file [open $constraints]
-set source_lines [split [read $file] "\n"]
-close $file
+# Lines of each constraints file, for the comments that go with each command
+set source_lines {}
+proc lines_of {path} {
+  if {![dict exists $::source_lines $path]} {
+    set file [open $path]
+    dict set ::source_lines $path [split [read $file] "\n"]
+    close $file
+  }
+  return [dict get $::source_lines $path]
+}
 
 # Object names
 
@@ -163,16 +169,19 @@ proc format_argument {argument} {
   return [quote_word [format_value $argument]]
 }
 
-# Recording of the constraints' commands: each entry is its source line, whether it names an inner pin, and
-# the plain command
+# Recording of the constraints' commands: each entry is its file and line, whether it names an inner pin,
+# and the plain command
 
 proc record {frame command arguments} {
-  set line [expr {[dict exists $frame line] ? [dict get $frame line] : 0}]
+  set place {{} 0}
+  if {[dict exists $frame file] && [dict exists $frame line]} {
+    set place [list [file normalize [dict get $frame file]] [dict get $frame line]]
+  }
   if {$command eq "create_clock"} {
-    return [record_clock $line $arguments]
+    return [record_clock $place $arguments]
   }
   if {$command in {set_input_delay set_output_delay}} {
-    return [record_port_delay $line $command $arguments]
+    return [record_port_delay $place $command $arguments]
   }
   set inner 0
   set words [list $command]
@@ -182,12 +191,12 @@ proc record {frame command arguments} {
     }
     lappend words [format_argument $argument]
   }
-  lappend ::commands [list $line $inner [join $words]]
+  lappend ::commands [list $place $inner [join $words]]
   return ""
 }
 
 # Propagate each clock, since the port delays count from the clock port of the routed tree
-proc record_clock {line arguments} {
+proc record_clock {place arguments} {
   set name ""
   set words {create_clock}
   foreach argument $arguments {
@@ -200,13 +209,13 @@ proc record_clock {line arguments} {
     set name [object_name [lindex $arguments end 0]]
   }
   lappend ::clocks $name
-  lappend ::commands [list $line 0 [join $words]] [list $line 0 "set_propagated_clock \[get_clocks [quote_word $name]\]"]
+  lappend ::commands [list $place 0 [join $words]] [list $place 0 "set_propagated_clock \[get_clocks [quote_word $name]\]"]
   return clock:$name
 }
 
 # Move a delay that counts from the mean clock arrival to count from the clock port: add the mean for an
 # input, take it off for an output, and split a delay without -max or -min into both
-proc record_port_delay {line command arguments} {
+proc record_port_delay {place command arguments} {
   set options {}
   set values {}
   set clock ""
@@ -250,8 +259,43 @@ proc record_port_delay {line command arguments} {
         dict set ::budgets [object_name $object] $delay
       }
     }
-    lappend ::commands [list $line 0 [join [list $command {*}$options $bound [format %.1f $moved] [format_objects $objects]]]]
+    lappend ::commands [list $place 0 [join [list $command {*}$options $bound [format %.1f $moved] [format_objects $objects]]]]
   }
+  return ""
+}
+
+# Take back the recorded exceptions with exactly these end points, as a later file of constraints does to
+# lift a bound that an earlier one set
+proc unrecord_exceptions {args} {
+  set keys {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set option [lindex $args $index]
+    if {$option ni {-from -through -to}} {
+      error "unset_path_exceptions: option $option is not supported"
+    }
+    lappend keys "$option [format_argument [lindex $args [incr index]]]"
+  }
+  set kept {}
+  set removed 0
+  foreach entry $::commands {
+    set text [lindex $entry 2]
+    set matched [expr {[lindex [split $text] 0] in {set_max_delay set_min_delay set_false_path set_multicycle_path}}]
+    foreach key $keys {
+      if {[string first " $key" $text] < 0} {
+        set matched 0
+      }
+    }
+    if {$matched} {
+      incr removed
+    } else {
+      lappend kept $entry
+    }
+  }
+  if {$removed == 0} {
+    error "unset_path_exceptions [join $keys]: no such exception"
+  }
+  set ::commands $kept
+  puts "Exceptions taken back: $removed"
   return ""
 }
 
@@ -301,6 +345,7 @@ proc record_mode {mode} {
   interp alias $recorder get_clocks {} recorded_clocks
   interp alias $recorder all_clocks {} recorded_clocks *
   interp alias $recorder record {} record
+  interp alias $recorder unset_path_exceptions {} unrecord_exceptions
   foreach command $::sdc_commands {
     $recorder eval [list proc $command args \
       "record \[info frame -1\] $command \$args"]
@@ -329,17 +374,18 @@ proc is_comment {line} {
   return [string match "#*" [string trim $line]]
 }
 
-proc comments_above {line} {
+proc comments_above {path line} {
+  set lines [lines_of $path]
   set index [expr {$line - 1}]
   set start $index
-  while {$start > 0 && [string trim [lindex $::source_lines [expr {$start - 1}]]] ne ""} {
+  while {$start > 0 && [string trim [lindex $lines [expr {$start - 1}]]] ne ""} {
     incr start -1
   }
   set comments {}
-  for {set above $start} {$above < $index && [is_comment [lindex $::source_lines $above]]} {incr above} {
+  for {set above $start} {$above < $index && [is_comment [lindex $lines $above]]} {incr above} {
     lappend comments $above
   }
-  for {set above [expr {$index - 1}]} {$above >= $start && [is_comment [lindex $::source_lines $above]]} {incr above -1} {
+  for {set above [expr {$index - 1}]} {$above >= $start && [is_comment [lindex $lines $above]]} {incr above -1} {
     lappend comments $above
   }
   return [list $start [lsort -integer -unique $comments]]
@@ -352,7 +398,8 @@ proc write_sdc {path header budget} {
   set paragraph ""
   set count 0
   foreach entry $::commands {
-    lassign $entry line inner text
+    lassign $entry place inner text
+    lassign $place source line
     if {$budget && $inner} {
       continue
     }
@@ -362,15 +409,15 @@ proc write_sdc {path header budget} {
       incr count
       continue
     }
-    lassign [comments_above $line] start comments
-    if {$start ne $paragraph} {
+    lassign [comments_above $source $line] start comments
+    if {"$source $start" ne $paragraph} {
       puts $output ""
-      set paragraph $start
+      set paragraph "$source $start"
     }
     foreach comment $comments {
-      if {$comment ni $written} {
-        puts $output [string trim [lindex $::source_lines $comment]]
-        lappend written $comment
+      if {"$source $comment" ni $written} {
+        puts $output [string trim [lindex [lines_of $source] $comment]]
+        lappend written "$source $comment"
       }
     }
     puts $output $text

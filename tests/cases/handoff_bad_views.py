@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Damaged copy of the lane's hand-off views"""
 
+import os
 import re
 import sys
 from pathlib import Path
@@ -32,6 +33,13 @@ def main():
     # Rename the first net of the parasitics' name map
     replace_once(folder / "lane.spef", r"^(\*NAME_MAP\n\*\d+ \S+)", r"\1_renamed")
     print("lane.spef: first net of the name map renamed")
+
+    # Cut the database and the GDS to half their length
+    for name in ("lane.odb", "lane.gds"):
+        path = folder / name
+        size = path.stat().st_size
+        os.truncate(path, size // 2)
+        print(f"{name}: cut from {size} to {size // 2} bytes")
 
     # Lose the typical Liberty view
     (folder / "lane_typical.lib").unlink()
