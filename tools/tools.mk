@@ -10,6 +10,9 @@ ROUTER_VERSION := $(shell $(FLOW_ROUTER) --version)
 # Router's tree option that copies a clock gate down to the leaf clusters it drives
 export CLOCK_GATE_COPY_OPTION := -clone_clock_gates
 
+# Router settings that flat timing sources, so that it times as the sign-off timer does
+export ROUTER_FLAT_TIMING := $(CURDIR)/tools/flat_timing.tcl
+
 # Synthesis: $(call run-synthesis,top,rtl,sdc,liberty,lef,netlist,report folder)
 define run-synthesis
 	mkdir -p $(dir $(6)) $(7)
