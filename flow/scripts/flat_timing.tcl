@@ -15,6 +15,9 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design -hier $::env(FLAT_TOP)
 
+# Take the timer settings that match sign-off
+source $::env(ROUTER_FLAT_TIMING)
+
 # Parasitics of each level, a partition's at each of its instances
 foreach {instance spef} $::env(FLAT_PARASITICS) {
   if {$instance eq "top"} {
