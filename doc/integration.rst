@@ -8,12 +8,19 @@ tells you what the chip must provide and what you can expect at the
 boundary. The ports, registers and their behaviour are given in the
 Calicuta-TS interface document.
 
+Two designs are delivered. The revised design is the one to integrate: it is
+the closed design with the late change, the clamp ahead of the segment index,
+made as an ECO of the lane. The closed design is the database before that
+change. Both have the same outline, ports, pins, registers, clock structure
+and port timing, and the top's own layout is identical in both. Only the
+lane's layout inside its outline, and so the merged GDS and the lane's
+timing views, differ. Everything below holds for both unless a design is
+named.
+
 Placement on the chip
 ---------------------
 
-The outline is a 2:1 rectangle, 344.52 x 172.26 um in the placement runs
-recorded in ``runs/``. The outline is not yet frozen, so take these figures
-as the current ones.
+The outline is a 2:1 rectangle of 344.52 x 172.26 um, fixed since RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -316,15 +323,21 @@ an input or to an output, setup at SS or hold at FF.
      - the closed lane's budget with 300 ps more outside for the texel
        inputs, which must fail
 
-Known limits of this version
-----------------------------
+Known limits
+------------
 
-- An R', G' or B' outside 0 to 1, negative or of one and above, wraps into
-  the segment index and gives a wrong output. The sticky flags in ``STATUS``
-  show that it happened. Full-range and narrow-range peak white (R' of
-  exactly 1.0) lie in this case. A clamp ahead of the segment index is
-  planned as a late change.
-- The coefficient table is within 15 FP16 ULP of the exact PQ curve in the
-  top octave of R' and within 3 ULP of HLG, as
-  ``tests/cases/coefficient_table.txt`` reports. The hardware matches the
-  table's own curve within 2 ULP.
+These hold for both designs unless a design is named.
+
+- Closed design only: an R', G' or B' outside 0 to 1, negative or of one and
+  above, wraps into the segment index and gives a wrong output, which the
+  sticky flags in ``STATUS`` show. Full-range and narrow-range peak white
+  lie in this case. The revised design clamps instead, as the interface
+  document gives in its segment index section.
+- Nominal white sets the out-of-range flags in both designs, because the
+  range factors are rounded up (narrow white gives ``r = 2^20 + 16``).
+- The coefficient table is within 15 FP16 ULP of the exact PQ curve and
+  within 3 ULP of the exact HLG curve. The specification's known limits give
+  the figures and their cause. The hardware matches the table's own curve,
+  which the reference model uses, within 2 ULP.
+- 10-bit full-range codes are scaled by the 12-bit factor, so code 1023
+  gives R' = 0.999268, 14 PQ codes below 12-bit white.

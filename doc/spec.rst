@@ -534,3 +534,42 @@ The top's own netlist, placement and wiring are unchanged, and the sampler is
 signed off again with the revised lane's layout and timing views in each of
 the four placements. The clamp's cells count against the lane's utilization
 inside the fixed outline.
+
+Known limits
+------------
+
+The coefficient table approximates each curve by 64 quadratic segments, four
+in each octave of R'. Over all 2^20 inputs of each curve, against the exact
+curves of BT.2100:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Curve
+     - Largest error
+     - Inputs over 2 ULP
+     - Where
+   * - PQ
+     - 15 ULP (1.14%)
+     - 456,342
+     - segments 60 to 63, R' from 1/2 to 1, and 3 ULP in segments 56 and 57
+   * - HLG
+     - 3 ULP (0.24%)
+     - 23,719
+     - segments 60 to 63
+
+The cause is the frozen index. Across each of these segments the curve bends
+too much for any quadratic to stay within 2 ULP: the smallest largest error
+that a quadratic with exact coefficients reaches is 15 ULP in PQ segment 63
+and 3 ULP in HLG segment 63, and the table reaches these floors
+(``tests/cases/coefficient_table.txt``, written by
+``model/coefficient_table.py``). Only more segments per octave, a change of
+the index and the SRAM word map, would lower them. The 2-ULP requirement is
+stated against the reference model, which evaluates the stored coefficients,
+and every pixel meets it.
+
+10-bit full-range codes are widened to 12 bits and scaled by the 12-bit
+factor, so code 1023 gives R' = 0.999268, 14 PQ codes below the value of
+12-bit white. Nominal white sets the out-of-range flags, since the range
+factors are rounded up.
+
