@@ -28,6 +28,20 @@ lane,setup_slack_ns,0.026874
 lane,synth_cells,17046
 lane,timed_endpoints,10920
 lane,wire_length_um,98359.1
+lane_eco,bench_cycles,2066
+lane_eco,bench_latency_cycles,14
+lane_eco,cell_area_um2,2772.24
+lane_eco,core_area_um2,5003.86
+lane_eco,die_area_um2,6702.13
+lane_eco,excepted_endpoints,21
+lane_eco,exceptions,3
+lane_eco,hold_slack_ns,0.009247
+lane_eco,period_ns,0.941
+lane_eco,power_mw,23.4453
+lane_eco,setup_slack_ns,0.026872
+lane_eco,synth_cells,16881
+lane_eco,timed_endpoints,10920
+lane_eco,wire_length_um,99263.9
 sampler,bench_cycles,22087
 sampler,bench_latency_cycles,23
 sampler,bench_pixels_per_cycle,1
@@ -46,3 +60,21 @@ sampler,setup_slack_ns,0.065808
 sampler,synth_cells,3827
 sampler,timed_endpoints,8216
 sampler,wire_length_um,195092
+sampler_eco,bench_cycles,22087
+sampler_eco,bench_latency_cycles,23
+sampler_eco,bench_pixels_per_cycle,1
+sampler_eco,bench_workload_end_ns,20746.3
+sampler_eco,bench_workload_start_ns,16865.9
+sampler_eco,cell_area_um2,1453.23
+sampler_eco,core_area_um2,58790.1
+sampler_eco,die_area_um2,59347
+sampler_eco,excepted_endpoints,304
+sampler_eco,exceptions,11
+sampler_eco,hold_slack_ns,0.006576
+sampler_eco,max_delays_ns,15.941
+sampler_eco,period_ns,0.941
+sampler_eco,power_mw,103.103
+sampler_eco,setup_slack_ns,0.065808
+sampler_eco,synth_cells,3827
+sampler_eco,timed_endpoints,8216
+sampler_eco,wire_length_um,195092
