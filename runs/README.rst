@@ -256,6 +256,47 @@ a working tree whose changes that commit then took in.
      - 0
      - 31,697
 
+   * - clean-1
+     - 83f0632
+     - all three
+     - ``make signoff`` from a fresh clone, every level to GDS and sign-off
+     - 0 (+21.2 lane, +15.7 filter, +60.2 top)
+     - 0
+     - +8.7, +5.4, +6.5 (FF)
+     - 0
+     - 0
+     - as lane-4, filter-4, sampler-13
+   * - eco-1
+     - before d5f8c73
+     - lane
+     - ECO to global route, one AND tree a channel
+     - +7.2 (index cycle, estimated)
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 6,702 (die)
+   * - eco-2
+     - before d5f8c73
+     - lane
+     - ECO to the final database, grouped AO31 gates
+     - 0 (+21.3 worst, index +68.0)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 6,702 (die)
+   * - eco-3
+     - 9769afe
+     - lane
+     - ECO to the final database, scan buffers kept on the register outputs
+     - 0 (+21.2 worst, index +111.0)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 6,702 (die)
+
 Records
 -------
 
@@ -265,6 +306,8 @@ Records
 - ``lane_route.rst``: run lane-4.
 - ``filter_route.rst``: runs filter-2 to filter-4.
 - ``sampler_route.rst``: runs sampler-5 to sampler-13.
-- ``signoff.rst``: the whole sign-off runs of every level.
+- ``lane_eco.rst``: runs eco-1 to eco-3, the late change as an ECO of the lane.
+- ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
+  release run.
 - ``own_checks.rst``: the project's own checks beyond sign-off.
 - ``function.rst``: benches, coverage and mutants.

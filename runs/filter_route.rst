@@ -83,6 +83,19 @@ of skew.
 The gate path still sets the filter's worst setup slack. It has 15.7 ps in
 hand, which a later change of the input budget or of the tree can use up.
 
+In the filter's own runs the path starts at the ``weight_valid`` pin with the
+706 ps input budget. Flat timing across the hierarchy (``make flat-timing``
+on the layouts of the release run) times it from the top's weight delay line
+instead, through the 11 enable pins of the first stage's gate and its
+copies::
+
+    Gate filter first-stage clock gate  func slow setup slack 510.6 ps over 11 enable pins,
+      u_weight_delay.stage_valid[14]$_SDFFE_PP0P_/QN to u_filter/clone_6_g_stage_gate_1__u_clock_gate_u_icg/ENA
+    Gate filter first-stage clock gate  func fast hold  slack  90.4 ps over 11 enable pins,
+      u_filter/advance_q$_DFF_P_/QN to u_filter/clone_3_g_stage_gate_1__u_clock_gate_u_icg/ENA
+
+No miss shows there, so the gate and its copies stay as they are.
+
 A register on ``weight_valid`` ahead of the gate, or a first stage gated by
 ``advance`` alone, would remove the path from the pin to a clock gate in the
 RTL, and the copies with it.

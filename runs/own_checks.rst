@@ -50,15 +50,29 @@ and exits non-zero on a failure or on a missing input. Their files go to
    * - ``flat-timing``
      - Reads the netlists of all three levels, links the top with its
        hierarchy, reads each partition's parasitics at each of its instances
-       and the top's own, and times setup at SS and hold at FF in ``func``
-       mode with the top's sign-off constraints. It reports the worst path
-       across each boundary (texel distribution, configuration, lane results,
-       lane status and read data, weights and tag, filter pixels, advance and
-       the partition resets) and fails on any negative slack in the design.
-     - 7 to 9 s for both corners
+       and the top's own, and times setup and hold at SS and at FF in
+       ``func`` and in ``shift``, each mode with the sign-off case analysis
+       of the top's constraints, one session each. It reports the worst path
+       across each boundary (texel distribution, configuration, lane
+       results, lane status and read data, weights and tag, filter pixels,
+       advance, the partition resets, and in ``shift`` the scan chains into
+       and out of the partitions) and through the enables of the filter's
+       first-stage clock gate and its copies, and fails on any negative
+       slack in the design. The router's joint-input timing is off, as the
+       sign-off timer has none (``tools/flat_timing.tcl``).
+     - 36 s for the eight sessions
+   * - ``cell-count``
+     - Counts the logic cells of each level's layout, fill, decap and tap
+       cells apart, for the size target.
+     - 5 s
    * - ``verify``
-     - All of the above
-     - 40 s
+     - All of the above, with ``ir-total`` and ``result-register`` below
+     - about 2 min
+   * - ``verify-eco``
+     - ``verify`` on the hierarchy with the revised lane in all four
+       placements, the patched RTL and the revised sign-off reports, into
+       ``build/checks_eco/``
+     - about 2 min
 
 Each check takes the latest database of each level, the first of
 ``final.odb``, ``routed.odb``, ``cts.odb`` and ``placed.odb`` that exists in
@@ -317,3 +331,82 @@ the same layouts and sign-off reports:
   result register and its three flags survive in the final netlist, and that
   each drives logic. CI runs the same check on the synthesized and placed
   netlists, and on a netlist with one bit removed, which it fails.
+
+Flat timing in both modes and at both corners
+---------------------------------------------
+
+``flat-timing`` was extended to ``shift`` and to setup and hold at both
+corners, because the 23 scan chains cross the partition boundaries and the
+top's tree differs from the partitions', so shift-mode hold across a
+boundary is what the runs on the partitions' views can miss. The figures
+below are from the layouts of clean-1 (closed) and of the revised lane of
+eco-3 with the closed top and filter (revised), with the router's
+joint-input timing off, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Worst, closed
+     - Least across a boundary, closed
+     - Worst, revised
+     - Least across a boundary, revised
+   * - func, SS, setup
+     - +21.1
+     - +66.9, lane status and read data
+     - +21.1
+     - +66.9, lane status and read data
+   * - func, SS, hold
+     - +12.8
+     - +85.8, texel distribution
+     - +13.7
+     - +85.7, texel distribution
+   * - func, FF, setup
+     - +255.5
+     - +466.2, lane status and read data
+     - +255.4
+     - +466.2, lane status and read data
+   * - func, FF, hold
+     - +6.1
+     - +26.6, texel distribution
+     - +6.1
+     - +26.6, texel distribution
+   * - shift, SS, setup
+     - +6,168.0
+     - +6,231.8, partition resets
+     - +6,168.9
+     - +6,232.6, partition resets
+   * - shift, SS, hold
+     - +12.8
+     - +47.8, scan chains into the partitions
+     - +13.7
+     - +48.7, scan chains into the partitions
+   * - shift, FF, setup
+     - +6,509.4
+     - +6,586.3, partition resets
+     - +6,509.3
+     - +6,586.2, partition resets
+   * - shift, FF, hold
+     - +6.1
+     - +15.5, scan chains into the partitions
+     - +6.1
+     - +15.5, scan chains into the partitions
+
+No path misses, so no fix was needed. The least boundary slack is the
+shift-mode hold from ``scan_in[8]`` into the first scan flip-flop of lane 2
+at FF. The enables of the filter's first-stage clock gate have +510.6 ps of
+setup at SS and +90.4 ps of hold at FF.
+
+With the router's default joint-input timing, which times gate inputs that
+carry one signal as switching together, the revised hierarchy failed
+``func`` setup at SS by 3.8 ps, on a multiplier path inside lane 2 from
+``captured_dx[3]`` to ``c2_dx_low[24]`` that the ECO does not touch. The
+same path has +21.7 ps in the router with the revised lane alone and
++22.0 ps in the open timer on the flat hierarchy, and the sign-off timer
+does not model joint inputs either. The check therefore times inputs one by
+one. The effect is real in silicon to some degree, so this is listed as an
+open item.
+
+The check was seen to fail on a damaged input: ``flat-timing-fault`` reads a
+top SPEF with heavier wiring and fails ``func`` setup at SS.
+
