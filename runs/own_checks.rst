@@ -341,7 +341,8 @@ top's tree differs from the partitions', so shift-mode hold across a
 boundary is what the runs on the partitions' views can miss. The figures
 below are from the layouts of clean-1 (closed) and of the revised lane of
 eco-3 with the closed top and filter (revised), with the router's
-joint-input timing off, in ps.
+joint-input timing off, in ps. The release run of commit bce0792 gave the
+same summaries line for line.
 
 .. list-table::
    :header-rows: 1

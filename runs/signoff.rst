@@ -1,60 +1,190 @@
 Sign-off runs
 =============
 
-Each level was signed off with a whole ``signoff run`` on the final layouts
-of commit 049ad75, the partitions first, since the top's ``levels`` check
-reads their runs. ``runs/signoff.csv`` holds the recorded figures.
+Release run
+-----------
+
+The release run took commit bce0792 from a fresh clone with an empty
+``build/`` and ran::
+
+    make -j3 signoff SIGNOFF_FLAGS=--release NUM_CORES=4
+
+It built every level of the closed design to GDS, the revised lane by the
+ECO on the closed lane and the revised top's merged GDS, ran ``signoff run
+--release`` on all five configurations, partitions first, and then
+``make verify`` and ``make verify-eco``. It ended with exit status 0 after
+45.8 minutes. The last lines of each report::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_eco: 32 passed; not applicable: antenna, rebuilt
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Configuration
      - Verdict
      - Setup (ps)
      - Hold (ps)
-     - Drop
+     - Drop (VDD)
      - Power
      - Run time
-   * - lane
+   * - ``lane``
      - SIGNOFF PASS, 29 checks
      - +26.9
      - +9.3
      - 0.48%
      - 23.5 mW
-     - about 5 min
-   * - filter
-     - SIGNOFF PASS, 27 checks
+     - 5.3 min
+   * - ``filter``
+     - SIGNOFF PASS, 28 checks
      - +16.5
      - +6.4
      - 0.32%
      - 7.5 mW
-     - about 5 min
-   * - sampler
-     - SIGNOFF PASS, 29 checks
+     - 3.1 min
+   * - ``sampler``
+     - SIGNOFF PASS, 30 checks
      - +65.8
      - +6.6
      - 2.32%
      - 103.1 mW
-     - 13 min
+     - 13.2 min
+   * - ``lane_eco``
+     - SIGNOFF PASS, 31 checks
+     - +26.9
+     - +9.2
+     - 0.48%
+     - 23.4 mW
+     - 5.2 min
+   * - ``sampler_eco``
+     - SIGNOFF PASS, 32 checks
+     - +65.8
+     - +6.6
+     - 2.32%
+     - 103.1 mW
+     - 14.0 min
 
-The last lines of each report::
+Setup is at SS and hold at FF, each the worst of both modes. Power is taken
+on the workload run of each bench at SS, with each SRAM at the
+specification's 3 mW, and the drop is fed from bumps on the M9 straps at the
+top and over the partitions' M6 pins. Figures that include the SRAMs are
+estimates, because their Liberty view is typical only. Antenna rules do not
+exist in the kit, so that check does not apply.
 
-    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS filter: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-    PASS  drc          3 of 3 items passed, 793 s
-    PASS  levels       2 of 2 items passed, 0 s
-    PASS  goals        2 of 2 items passed, 0 s
-    SIGNOFF PASS sampler: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+Lines of the revised configurations' own checks::
+
+    lane_eco     PASS  frozen       6 of 6 items passed
+    lane_eco     PASS  faults       1 of 1 items passed
+    lane_eco     PASS  goals        3 of 3 items passed
+    sampler_eco  PASS  frozen       28 of 28 items passed
+    sampler_eco  PASS  levels       2 of 2 items passed
+    sampler_eco  PASS  faults       1 of 1 items passed
+    sampler_eco  PASS  goals        4 of 4 items passed
+    sampler_eco  PASS  record       20 of 20 items passed
+
+The own checks passed on both hierarchies::
+
+    reset-sim: PASS
+    ir-total: PASS
+    result-register: PASS
+    scan-sim-lane: PASS
+    scan-sim-filter: PASS
+    scan-sim-sampler: PASS
+    targets-check: PASS
+    Flat timing of build/lane/final.odb build/filter/final.odb build/sampler/final.odb with propagated clocks in 31 s
+    flat-timing: PASS
+    Flat timing of build/lane_eco/final.odb build/filter/final.odb build/sampler/final.odb with propagated clocks in 28 s
+    flat-timing: PASS
+
+Wall time of each stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The times below were read from the modification times of each stage's
+output in the release run's build folder, counted from the start of the
+run. Lane and filter were built side by side, four threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane
+     - Filter
+     - Sampler
+   * - synthesis
+     - 0.1 min
+     - under 0.1 min
+     - done at 1.4 min, after the partitions' placed views
+   * - floorplan
+     - 0.2 min
+     - 0.2 min
+     - 1.0 min
+   * - placement
+     - 0.9 min
+     - 0.7 min
+     - 0.4 min
+   * - clock tree
+     - 0.5 min
+     - 0.3 min
+     - 0.2 min
+   * - global route
+     - 0.1 min
+     - 0.2 min
+     - 0.1 min
+   * - detailed route and fill
+     - 0.1 min
+     - 0.1 min
+     - 0.2 min
+   * - final database, GDS and timing reports
+     - 0.4 min
+     - 0.3 min
+     - 0.5 min
+   * - done at
+     - 2.3 min
+     - 2.0 min
+     - 3.8 min
+
+The revised lane's patched copy, synthesis of the patched RTL, ECO and final
+database were done 2.7 minutes into the run, and the revised top's GDS merge
+at 3.9 minutes. Sign-off then took 41 minutes in all: lane 5.3, filter 3.1,
+sampler 13.2, revised lane 5.2 and revised sampler 14.0 minutes, most of the
+top's in DRC. ``make verify`` took about 35 s and ``make verify-eco`` about
+30 s.
+
+The record check
+~~~~~~~~~~~~~~~~
+
+``record`` compares a run's main figures with ``runs/signoff.csv``, within 2%.
+In the release run it passed at all five configurations. In the earlier
+whole run of the top (commit e902473) it was not applicable, because that
+run was given ``--record``, which writes the figures into the file and
+compares none, and the sampler had no rows before it. The same held for the
+first recorded runs of ``lane_eco`` and ``sampler_eco``, whose rows were
+written before the release run. ``make signoff SIGNOFF_FLAGS=--record``
+renews the rows after a change that moves the figures.
+
+clean-1
+-------
+
+The first ``make signoff`` from a fresh clone, of commit 83f0632, built the
+closed design only and ran the sign-off of its three levels and
+``make verify``, in 30.7 minutes. All three gave SIGNOFF PASS, ``record``
+passed at each of them against the rows of the runs of 049ad75, and every own
+check passed. That run's flat timing covered ``func`` alone; the figures of
+the extended check are in ``own_checks.rst``.
+
+Earlier whole runs
+------------------
 
 The first whole run of the filter failed only in ``structure``, on its
 constant alpha outputs and the unread FP16 sign bits of the lane results.
 Both are listed with their reasons in ``signoff/filter.toml``. The earlier
 top run sampler-11 failed DRC with 19,656 V6 spacing markers in the M2 to M7
 via stacks, which the top's grid now builds at a 78 nm cut pitch
-(``runs/sampler_route.rst``).
-
-Power is taken on the workload run of each bench at SS, with each SRAM at
-the specification's 3 mW, and the drop is fed from bumps on the M9 straps
-at the top and over the partitions' M6 pins. Figures that include the SRAMs
-are estimates, because their Liberty view is typical only. Antenna rules do
-not exist in the kit, so that check does not apply.
+(``runs/sampler_route.rst``). The first whole run of ``lane_eco`` failed
+``frozen`` on an exception for fill cells that matched no change, since the
+fill comes back under the same names and places, and the first run of
+``sampler_eco`` stopped because its ``[frozen]`` start was the final layout
+itself; the revised top's DEF is now written again from its database.
