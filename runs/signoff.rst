@@ -99,6 +99,20 @@ The own checks passed on both hierarchies::
     Flat timing of build/lane_eco/final.odb build/filter/final.odb build/sampler/final.odb with propagated clocks in 28 s
     flat-timing: PASS
 
+``make handoff`` then ran in the same clone in 4.7 minutes and collected both
+designs into ``build/handoff/closed/`` and ``build/handoff/revised/``. Every
+view read in fresh sessions of the open tools, and the lane's budget SDC
+passed against both lanes::
+
+    Sessions passed: 33 of 33                (closed)
+    Sessions passed: 33 of 33                (revised)
+    Budget SDC of lane from build/handoff/closed, timed against build/lane: PASS
+    Budget SDC of lane from build/handoff/closed, timed against build/lane_eco: PASS
+    Budget SDC of lane from build/handoff/revised, timed against build/lane_eco: PASS
+    PASS lane budget slow: setup: worst 21.2 ps, ports 47.2 ps
+    PASS lane budget fast: hold: worst 8.7 ps, ports 30.8 ps
+    handoff: PASS
+
 Wall time of each stage
 ~~~~~~~~~~~~~~~~~~~~~~~
 
