@@ -296,6 +296,17 @@ a working tree whose changes that commit then took in.
      - 0
      - 0
      - 6,702 (die)
+   * - release
+     - bce0792
+     - all five
+     - ``make signoff`` with ``--release`` from a fresh clone, both designs
+       to GDS, sign-off, own checks and hand-off
+     - 0 (+26.9 lane, +16.5 filter, +65.8 top, sign-off)
+     - 0
+     - +9.3, +6.4, +6.6; revised lane +9.2 (FF)
+     - 0
+     - 0
+     - 6,702, 3,307, 59,347 (die)
 
 Records
 -------
