@@ -35,3 +35,16 @@ check-faults-lane: check-place-lane
 	$(call placed-fault,macro,macro,$(LANE_FAULTS)/macro.odb,$(LANE_SDC))
 	$(call placed-fault,supply_grid,supply grid,$(LANE_FAULTS)/supply_grid.odb,$(LANE_SDC))
 	$(call placed-fault,supply_pin,supply pins,$(LANE_FAULTS)/supply_pin.odb,$(LANE_SDC))
+
+# Run the floorplan check on a DEF of the placed lane with a cell in the blocked corner, an SRAM turned away,
+# a pin on the wrong edge and a cut chain, which it must fail
+.PHONY: check-floorplan-fault-lane
+check-floorplan-fault-lane: $(lane_BUILD)/floorplan_check.txt
+	mkdir -p $(LANE_FAULTS)
+	GOOD_DEF=$(lane_BUILD)/placed.def BAD_DEF=$(LANE_FAULTS)/floorplan.def CHECK_LEF='$(LANE_LEF)' \
+	openroad -no_splash -exit tests/cases/lane_bad_floorplan.tcl > $(LANE_FAULTS)/floorplan_damage.log 2>&1
+	! CHECK_DEF=$(LANE_FAULTS)/floorplan.def CHECK_LEF='$(LANE_LEF)' CHECK_SETTINGS=$(lane_BUILD)/objects/asap7/lane/base/vars.tcl \
+	  openroad -no_splash -exit $(lane_CHECK) > $(LANE_FAULTS)/floorplan_check.log 2>&1
+	grep "FAIL: " $(LANE_FAULTS)/floorplan_check.log
+	grep -q "Floorplan check: [0-9]* failed" $(LANE_FAULTS)/floorplan_check.log
+	@echo "$@: PASS (the damaged floorplan failed its check)"

@@ -53,6 +53,7 @@ done
 # Lane flow through placement, with its floorplan and constraint checks
 step place-lane make place-lane
 step check-faults-lane make check-faults-lane
+step check-floorplan-fault-lane make check-floorplan-fault-lane
 step equiv-lane make equiv-lane
 
 # Full-width matrix result register and flags after synthesis and placement
