@@ -1,55 +1,72 @@
 Benches, coverage and mutants
 =============================
 
-These figures come from ``signoff run --only lock,design,bench,coverage,mutants``
-on each level, as CI runs it, on commit 96ec9ee in a clean clone. The benches
-run in Verilator under the sign-off command, and in the team's simulator by
-hand.
+These figures come from the release run of commit bce0792, in which every
+configuration ran its benches, coverage and mutants as part of a whole
+``signoff run --release``; CI runs the same groups with ``--only``. The
+benches run in Verilator under the sign-off command, and in the team's
+simulator by hand. The revised designs' benches are the patched copies that
+``make eco-source`` writes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Configuration
      - Bench runs
      - Lines
      - Branches
      - Mutants caught
      - Control mutants caught
-   * - lane
-     - 10 runs, all pass
+   * - ``lane``
+     - 11 runs, all pass
      - 100% (125 of 125)
      - 100% (35 of 35)
-     - 29 of 30 (96.7%)
-     - 100%
-   * - filter
+     - 30 of 30
+     - 20 of 20 (2 set aside)
+   * - ``filter``
      - 6 runs, all pass
      - 100% (95 of 95)
      - 100% (17 of 17)
      - 30 of 30
-     - 100%
-   * - sampler
-     - 10 runs, all pass
+     - 6 of 6
+   * - ``sampler``
+     - 12 runs, all pass
      - 99.6% (482 of 484)
      - 99.4% (177 of 178)
-     - 26 of 30 (86.7%)
-     - 100%
+     - 30 of 30
+     - 20 of 20
+   * - ``lane_eco``
+     - 12 runs, all pass
+     - 100% (129 of 129)
+     - 100% (39 of 39)
+     - 30 of 30
+     - 20 of 20 (2 set aside)
+   * - ``sampler_eco``
+     - 12 runs, all pass
+     - 99.6% (486 of 488)
+     - 99.5% (181 of 182)
+     - 30 of 30
+     - 20 of 20
 
-Lines from the sign-off reports::
+The lane's earlier survivor, the channel select of a coefficient read, is
+caught by the ``select`` run, which fills each SRAM model with words of its
+own and reads every address through each select; a coefficient write stores
+one word in all three SRAMs, so no other test at the ports can see it. The
+sampler's earlier survivors are caught by the ``exact`` and ``model`` runs,
+which compare exact pixel vectors.
 
-    lane     PASS  mutants  note: survivor 16 (all): rtl/lane_config.sv:147: u_config.read_select[1] inverted
-    sampler  PASS  bench    figures: bench_pixels_per_cycle=1 bench_latency_cycles=23
-    sampler  PASS  coverage lines 99.587 % (at least 90), 482 of 484 covered; not rtl/sampler_config.sv:200, 201
-
-The lane survivor changes the channel select of a coefficient read. A
-coefficient write stores its word in all three SRAMs of a lane, so every
-select returns the same word and no test at the ports can see it. The
-sampler's four survivors each move a pixel by less than the bench's 2-ULP
-tolerance against the double-precision vectors (filter alignment, lane
-rounding, the evaluator's ``c2*dx`` product and a filter product bit). The
-exact pixel vectors are the answer to them, and the sampler bench is being
-extended to compare them.
+At the lane, sign-off sets aside two control mutants by its own rule and
+without a proof: stage clock-gate enables held at 1 in channel 0's
+evaluator and rounding. They let a stage load during a bubble, which the
+next valid texel overwrites, so nothing at the ports shows them.
 
 The uncovered lines 200 and 201 of ``sampler_config.sv`` abandon a request
 that falls in the one cycle in which the core decodes it. The request would
 have to rise and fall within about two core cycles of each other at the core,
 which a port-level handshake at 200 MHz does not produce.
+
+With the clamp reverted in the patched copy, every run of the revised lane
+that converts texels fails (4 of its 15 bench items pass, ``select`` among
+them), and the revised sampler's bench passes none of its 12 items; sign-off's
+``faults`` check of ``lane_eco`` and ``sampler_eco`` plants that reversal and
+passed in the release run.
