@@ -535,6 +535,151 @@ signed off again with the revised lane's layout and timing views in each of
 the four placements. The clamp's cells count against the lane's utilization
 inside the fixed outline.
 
+Compact floorplan
+-----------------
+
+The compact derivative is the revised design, the frozen RTL with the clamp
+of the revised lane, implemented afresh in a smaller outline. Release 1.0's
+die is set by the lane's height under the 2:1 ratio: two lanes of 73.44 um,
+the channel and the strips make the die 172.26 um tall and so 344.52 um wide,
+and its east 70.9 um hold only the supply mesh. The compact floorplan makes
+the lane shorter and wider, so that the die's height and the width that the
+cluster and the filter need meet at a smaller outline. Every target of this
+specification holds unchanged, and so do the pins' edges, the keep-out, the
+channels, the layers and the partition budgets. The filter is reused as
+closed, with its layout, pins and views.
+
+Three choices set the size:
+
+* The lane's SRAMs no longer stand in one column. Two stand in a column on
+  the lane's west edge, mirrored (MY) so that their pins face east, and the
+  third stands on the east edge, unmirrored (R0) so that its pins face west.
+  Each faces the logic of its own channel, and the lane's height is set by
+  the top's arithmetic below, not by a column of three.
+* The keep-out no longer sits at the corner of a centred cluster. Every lane
+  carries a blockage in its south-east corner, wide enough that the keep-out
+  falls inside the blocked corner of ``u_lane0`` and ``u_lane2`` with the
+  cluster against the west strip. The blockage runs to the lane's east edge,
+  so that no short row is left beside it, and ``u_lane1`` and ``u_lane3``
+  carry it unused, since one lane layout serves all four placements.
+* The filter stands east of the cluster on the midline, with its east edge
+  one 2 um placement halo inside the core. The channel from the cluster to
+  the filter takes what is left of the width, and carries the partitions'
+  clock chains from the clock port.
+
+Lane
+~~~~
+
+The cells are those of the compact lane's synthesis, 16,913 cells with
+2,653.3 um² with scan flip-flops, at 54% utilization. The height of 226 rows
+is the smallest that leaves the top's width room for the cluster and the
+filter (see the top below). The blockage width follows from the keep-out's
+position: with the cluster's west edge at 10.584 um in the top, the keep-out's
+west edge lies 28.52 um inside the lane's east edge, and the blockage adds
+2 um of margin, rounded up to a site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - cell area with scan flip-flops, at 54%
+     - 2,653.3 um² / 0.54 = 4,913.5 um²
+   * - three SRAMs with 2.16 um and 1.08 um halos
+     - 3 x 18.88 x 23.76 um = 1,345.8 um²
+   * - corner blockage of 30.564 x 10 um, inside the 1.08 um margin
+     - 29.484 x 8.92 um = 263.0 um²
+   * - core area
+     - 6,522.3 um²
+   * - core height
+     - 61.02 um (226 rows)
+   * - core width, 6,522.3 / 61.02 rounded up to a site
+     - 106.92 um
+   * - die, with a 1.08 um margin
+     - 109.08 x 63.18 um = 6,891.67 um²
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - west SRAMs
+     - x 1.08 um, y 1.08 and 24.84 um, MY (pins east)
+   * - east SRAM
+     - x 91.28 um, y 11.08 um, R0 (pins west), above the corner blockage
+   * - corner blockage
+     - 30.564 x 10 um in the south-east corner, on M1 to M6 and for placement
+   * - pins
+     - all on the north edge, on M5, in the order of the closed lane
+
+The keep-out reaches 8 um into ``u_lane0`` and ``u_lane2`` in y, because the
+channel between the rows is 4 um wide, and the blockage's 10 um add 2 um of
+margin. The two west SRAMs take 47.52 um of the 61.02 um core height, and the
+east SRAM stands clear of the blockage with its halo. The 256 signal pins and the
+closed lane's gaps between pin groups take 288 slots on a north edge of
+109.08 um, 0.336 um apart (seven M5 tracks).
+
+Top
+~~~
+
+The height is two lanes, the 4 um channel between them and two 10 um pin
+strips, 2 x 63.18 + 4 + 2 x 10 = 150.36 um, rounded up to an even number of
+rows: 558 rows, 150.66 um of core and 151.74 um of die with the 0.54 um
+margin. The width is twice that, 303.48 um, and the die area is
+46,050.06 um², 13,296.96 um² (22.4%) less than release 1.0's 59,347.02 um².
+
+Across the width, the core's 0.54 um margin, a west strip of at least 10 um,
+two lanes and their channel (222.16 um), a filter channel of at most 12 um,
+the filter (57.51 um), its 2 um halo and the east margin need 300.75 um with
+an 8 um filter channel. The die of 226-row lanes gives 303.48 um, and the
+2.7 um left widen the filter channel to 10.63 um. A lane of 224 rows
+(110.32 x 62.64 um) would give a die of 301.32 um against 303.23 um needed,
+so 226 rows is the smallest lane height that fits. A filter channel of 4 um
+would let the 224-row lane fit (45,397 um²), but the channel then has no room
+for the clock chain buffers between the two halos.
+
+The keep-out is centred at a third of the width and half the height on the
+site and row grid, at x = 101.142 um and y = 75.87 um, and spans (91.142,
+65.87) to (111.142, 85.87). The blocked corners of ``u_lane0`` and
+``u_lane2`` span x = 89.10 to 119.664 um, and leave 2.04 um west of the
+keep-out and 2 um above and below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+   * - ``u_lane0``
+     - (10.584, 77.87)
+     - R0
+   * - ``u_lane1``
+     - (123.664, 77.87)
+     - MY
+   * - ``u_lane2``
+     - (10.584, 10.69)
+     - MX
+   * - ``u_lane3``
+     - (123.664, 10.69)
+     - R180
+   * - ``u_filter``
+     - (243.378, 47.115)
+     - R0
+
+The channels are 4.0 um between the lanes and 10.63 um from the lanes to the
+filter. The strips are 10.15 um of core above the north lanes and below the
+south lanes, and the west strip 10.04 um. The texel pins stand above lanes 0
+and 1 as in release 1.0, the quad fields, ``clk`` and ``rst_n`` north of the
+filter channel, and the pixel link under the filter's pixel pins on the south
+edge. The register port, ``cfg_clk`` and the scan ports stay on the west edge,
+where the register block fills the west strip.
+
+The power grid, clock trees and partition budgets are those of release 1.0.
+The lanes' M6 supply pins join the top's M7 straps wherever they cross, the
+M8 and M9 mesh covers the whole die, and the bumps keep their 43.2 um pitch
+for each rail, clipped to the smaller die. Each partition clock pin keeps a
+chain of its own, which now runs down the filter channel.
+
 Known limits
 ------------
 
