@@ -5,7 +5,8 @@ The plan was read against the requirements before any design work, by
 engineers with no part in it, who worked concrete cases through it. Each
 finding below was shown with a failing case, and the plan was changed as
 stated. A second reading of the plan added the findings S1 to S3, and a
-reading of the closed design added C1 and C2. The last column names the test
+reading of the closed design added C1 and C2. The late change and the compact
+floorplan had reviews of their own, below. The last column names the test
 or run that covers each finding. Bench runs are named
 ``bench:run`` after the bench and its ``+test`` argument.
 
@@ -257,3 +258,73 @@ them are below.
        into the index stage.
      - ``lane:clamp`` (clear during a stall), the lane's other runs for
        bubbles
+
+Review of the compact floorplan
+-------------------------------
+
+The compact floorplan was read before its first placement by an engineer
+with no part in it, on the requirements and the specification alone, who
+worked the outline arithmetic, the pins against the new lane edge, the
+result and texel wiring, the keep-out, the power feed and the clock chains.
+The findings D1 to D5 below changed the specification's compact floorplan
+section as stated. The first draft had a 10.04 um west strip, a 10.63 um
+filter channel with the clock chains in it and a 30.564 um blocked corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - The 10.04 um west strip and the 10.63 um filter channel leave rows
+       under 14 um beside partitions, which get no well taps on this kit,
+       yet the register block and the clock chain buffers were to stand
+       there. The filter channel can never reach 14 um under the 12 um
+       limit.
+     - West strip 14.04 um, so the blocked corner grows to 35.208 um and
+       the lane to 109.728 x 63.18 um. The filter channel (now 5.34 um) is
+       blocked for placement over the filter's height, and the chains pass
+       it with a buffer north and south of the filter.
+     - the tap rule of ``signoff run --early`` and of the whole sign-off of
+       ``sampler_compact``; the floorplan script stops on a channel outside
+       4 to 12 um
+   * - D2
+     - medium
+     - The specification did not say that the lane's rails and straps stop
+       at the blocked corner. Any M5 strap pitch under 20 um would put a
+       lane strap under the keep-out.
+     - The specification states that the rows end at the blockage and its
+       obstructions cover M1 to M6, so the lane's grid leaves it.
+     - the lane's floorplan check (no supply wire in the corner);
+       ``targets-check`` in ``make verify-compact``, which maps the keep-out
+       into ``u_lane0`` and ``u_lane2``
+   * - D3
+     - low
+     - A 225-row lane also fitted the first draft's rules, so 226 rows was
+       not the smallest.
+     - The lane takes an even row count, for the same rails at its edges in
+       all four placements, and every channel is at least 4 um. With the
+       14.04 um strip, 224 rows leave a 0.59 um channel, so 226 is the
+       smallest.
+     - the outline reports of ``lane_compact`` and ``sampler_compact``
+   * - D4
+     - low
+     - The lane has 256 signal pins, not 258, the filter channel was said
+       to be unchanged, and the clock figures of release 1.0 were said to
+       hold for a lane laid out afresh.
+     - Counts and slot pitch corrected, the channel given, and the clock
+       arrivals measured again on the compact lane.
+     - ``make final-sampler_compact`` (``boundary.txt``)
+   * - D5
+     - low
+     - "Bumps clipped to the smaller die" left the bump rows undefined, and
+       clipping the release rows leaves the north strip up to 44 um from a
+       VDD bump.
+     - The bump rows are centred on the die, VDD at 11.07 to 140.67 um and
+       VSS at 32.67 to 119.07 um, by ``flow/scripts/bumps.py``.
+     - ``ir`` in the sign-off of ``sampler_compact``

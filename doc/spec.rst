@@ -546,8 +546,8 @@ and its east 70.9 um hold only the supply mesh. The compact floorplan makes
 the lane shorter and wider, so that the die's height and the width that the
 cluster and the filter need meet at a smaller outline. Every target of this
 specification holds unchanged, and so do the pins' edges, the keep-out, the
-channels, the layers and the partition budgets. The filter is reused as
-closed, with its layout, pins and views.
+12 um limit on channels, the layers and the partition budgets. The filter is
+reused as closed, with its layout, pins and views.
 
 Three choices set the size:
 
@@ -564,19 +564,25 @@ Three choices set the size:
   carry it unused, since one lane layout serves all four placements.
 * The filter stands east of the cluster on the midline, with its east edge
   one 2 um placement halo inside the core. The channel from the cluster to
-  the filter takes what is left of the width, and carries the partitions'
-  clock chains from the clock port.
+  the filter takes what is left of the width.
+
+Rows shorter than 14 um beside a partition get no well taps on this kit, so
+every strip that holds cells is at least 14 um wide or tall, and a channel
+narrower than that carries wires only. Every channel is at least 4 um, the
+two 2 um halos of the partitions on either side. The lane has an even number
+of rows, so that each of its four placements has the same rail at its top
+and bottom edges.
 
 Lane
 ~~~~
 
 The cells are those of the compact lane's synthesis, 16,913 cells with
 2,653.3 um² with scan flip-flops, at 54% utilization. The height of 226 rows
-is the smallest that leaves the top's width room for the cluster and the
-filter (see the top below). The blockage width follows from the keep-out's
-position: with the cluster's west edge at 10.584 um in the top, the keep-out's
-west edge lies 28.52 um inside the lane's east edge, and the blockage adds
-2 um of margin, rounded up to a site.
+is the smallest even count that leaves the top's width room for the cluster
+and the filter (see the top below). The blockage width follows from the
+keep-out's position: with the cluster's west edge at 14.58 um in the top, the
+keep-out's west edge lies 33.17 um inside the lane's east edge, and the
+blockage adds 2 um of margin, rounded up to a site.
 
 .. list-table::
    :header-rows: 1
@@ -587,16 +593,16 @@ west edge lies 28.52 um inside the lane's east edge, and the blockage adds
      - 2,653.3 um² / 0.54 = 4,913.5 um²
    * - three SRAMs with 2.16 um and 1.08 um halos
      - 3 x 18.88 x 23.76 um = 1,345.8 um²
-   * - corner blockage of 30.564 x 10 um, inside the 1.08 um margin
-     - 29.484 x 8.92 um = 263.0 um²
+   * - corner blockage of 35.208 x 10 um, inside the 1.08 um margin
+     - 34.128 x 8.92 um = 304.4 um²
    * - core area
-     - 6,522.3 um²
+     - 6,563.7 um²
    * - core height
      - 61.02 um (226 rows)
-   * - core width, 6,522.3 / 61.02 rounded up to a site
-     - 106.92 um
+   * - core width, 6,563.7 / 61.02 rounded up to a site
+     - 107.568 um
    * - die, with a 1.08 um margin
-     - 109.08 x 63.18 um = 6,891.67 um²
+     - 109.728 x 63.18 um = 6,932.62 um²
 
 .. list-table::
    :header-rows: 1
@@ -606,18 +612,21 @@ west edge lies 28.52 um inside the lane's east edge, and the blockage adds
    * - west SRAMs
      - x 1.08 um, y 1.08 and 24.84 um, MY (pins east)
    * - east SRAM
-     - x 91.28 um, y 11.08 um, R0 (pins west), above the corner blockage
+     - x 91.928 um, y 11.08 um, R0 (pins west), above the corner blockage
    * - corner blockage
-     - 30.564 x 10 um in the south-east corner, on M1 to M6 and for placement
+     - 35.208 x 10 um in the south-east corner, for placement and on M1 to
+       M6, with the rows cut short of it
    * - pins
      - all on the north edge, on M5, in the order of the closed lane
 
 The keep-out reaches 8 um into ``u_lane0`` and ``u_lane2`` in y, because the
 channel between the rows is 4 um wide, and the blockage's 10 um add 2 um of
-margin. The two west SRAMs take 47.52 um of the 61.02 um core height, and the
-east SRAM stands clear of the blockage with its halo. The 256 signal pins and the
-closed lane's gaps between pin groups take 288 slots on a north edge of
-109.08 um, 0.336 um apart (seven M5 tracks).
+margin. The rows end at the blockage and its obstructions cover M1 to M6, so
+the lane's rails and straps stop at its edges and nothing of the lane lies
+under the keep-out. The two west SRAMs take 47.52 um of the 61.02 um core
+height, and the east SRAM stands clear of the blockage with its halo. The 256
+signal pins and the closed lane's gaps between pin groups take 288 slots on a
+north edge of 109.728 um, 0.336 um apart (seven M5 tracks).
 
 Top
 ~~~
@@ -628,20 +637,17 @@ rows: 558 rows, 150.66 um of core and 151.74 um of die with the 0.54 um
 margin. The width is twice that, 303.48 um, and the die area is
 46,050.06 um², 13,296.96 um² (22.4%) less than release 1.0's 59,347.02 um².
 
-Across the width, the core's 0.54 um margin, a west strip of at least 10 um,
-two lanes and their channel (222.16 um), a filter channel of at most 12 um,
-the filter (57.51 um), its 2 um halo and the east margin need 300.75 um with
-an 8 um filter channel. The die of 226-row lanes gives 303.48 um, and the
-2.7 um left widen the filter channel to 10.63 um. A lane of 224 rows
-(110.32 x 62.64 um) would give a die of 301.32 um against 303.23 um needed,
-so 226 rows is the smallest lane height that fits. A filter channel of 4 um
-would let the 224-row lane fit (45,397 um²), but the channel then has no room
-for the clock chain buffers between the two halos.
+Across the width, the core's 0.54 um margins, a west strip of 14.04 um, two
+lanes and their channel (223.456 um), the filter (57.51 um) and its 2 um
+halo need 297.59 um and a filter channel of at least 4 um. The die of
+226-row lanes gives 303.48 um, and the filter channel is 5.34 um. A lane of
+224 rows (111.024 x 62.64 um) would give a die of 301.32 um and leave a
+channel of 0.59 um, so 226 rows is the smallest even count that fits.
 
 The keep-out is centred at a third of the width and half the height on the
 site and row grid, at x = 101.142 um and y = 75.87 um, and spans (91.142,
 65.87) to (111.142, 85.87). The blocked corners of ``u_lane0`` and
-``u_lane2`` span x = 89.10 to 119.664 um, and leave 2.04 um west of the
+``u_lane2`` span x = 89.10 to 124.308 um, and leave 2.04 um west of the
 keep-out and 2 um above and below it.
 
 .. list-table::
@@ -651,34 +657,40 @@ keep-out and 2 um above and below it.
      - Lower left (um)
      - Orientation
    * - ``u_lane0``
-     - (10.584, 77.87)
+     - (14.58, 77.87)
      - R0
    * - ``u_lane1``
-     - (123.664, 77.87)
+     - (128.308, 77.87)
      - MY
    * - ``u_lane2``
-     - (10.584, 10.69)
+     - (14.58, 10.69)
      - MX
    * - ``u_lane3``
-     - (123.664, 10.69)
+     - (128.308, 10.69)
      - R180
    * - ``u_filter``
      - (243.378, 47.115)
      - R0
 
-The channels are 4.0 um between the lanes and 10.63 um from the lanes to the
-filter. The strips are 10.15 um of core above the north lanes and below the
-south lanes, and the west strip 10.04 um. The texel pins stand above lanes 0
-and 1 as in release 1.0, the quad fields, ``clk`` and ``rst_n`` north of the
-filter channel, and the pixel link under the filter's pixel pins on the south
-edge. The register port, ``cfg_clk`` and the scan ports stay on the west edge,
-where the register block fills the west strip.
+The channels are 4.0 um between the lanes and 5.34 um from the lanes to the
+filter. The filter channel is blocked for placement over the filter's height
+and carries wires only. The strips are 10.15 um of core above the north
+lanes and below the south lanes, and the west strip 14.04 um. The texel pins
+stand above lanes 0 and 1 as in release 1.0, the quad fields, ``clk`` and
+``rst_n`` north of the filter channel, and the pixel link under the filter's
+pixel pins on the south edge. The register port, ``cfg_clk`` and the scan
+ports stay on the west edge, where the register block fills the west strip.
 
-The power grid, clock trees and partition budgets are those of release 1.0.
-The lanes' M6 supply pins join the top's M7 straps wherever they cross, the
-M8 and M9 mesh covers the whole die, and the bumps keep their 43.2 um pitch
-for each rail, clipped to the smaller die. Each partition clock pin keeps a
-chain of its own, which now runs down the filter channel.
+The power grid and the clock structure are those of release 1.0. The lanes'
+M6 supply pins join the top's M7 straps wherever they cross, and the M8 and
+M9 mesh covers the whole die. The bumps keep their 43.2 um pitch for each
+rail and their columns, and their rows are centred on the die: VDD pads at
+y = 11.07, 54.27, 97.47 and 140.67 um, and VSS pads at 32.67, 75.87 and
+119.07 um. Each partition clock pin keeps a chain of its own. The chains of
+lanes 2 and 3 pass the filter channel with a buffer north and south of the
+filter, since the channel has no rows for cells. The clock arrivals and the
+lane's clock-to-pin delay are measured again on the compact lane, and the
+top's chains are trimmed to them as in release 1.0.
 
 Known limits
 ------------
