@@ -10,20 +10,22 @@ all:
 include tools/tools.mk
 include flow/settings.mk
 include flow/stages.mk
-include flow/filter.mk flow/handoff.mk flow/lane.mk flow/sampler.mk flow/verify.mk flow/eco.mk
+include flow/filter.mk flow/handoff.mk flow/lane.mk flow/sampler.mk flow/verify.mk flow/eco.mk flow/compact.mk
 
 # Tests that run on every landing
 .PHONY: ci
 ci:
 	bash tests/ci.sh
 
-# Whole sign-off of every level from its final layout, partitions first, the closed design and then the one
-# with the revised lane, then the project's own checks on each. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_LEVELS := lane filter sampler lane_eco sampler_eco
+# Whole sign-off of every level from its final layout, partitions first: the closed design, the one with the
+# revised lane and the compact derivative, then the project's own checks on each. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_LEVELS := lane filter sampler lane_eco sampler_eco lane_compact sampler_compact
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final-lane final-filter final-sampler views-lane views-filter \
-         eco-source synth-lane-eco final-lane-eco views-lane-eco final-sampler-eco
+         eco-source synth-lane-eco final-lane-eco views-lane-eco final-sampler-eco \
+         final-lane_compact views-lane_compact final-sampler_compact
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "Sign-off of $$level"; \
@@ -31,4 +33,5 @@ signoff: final-lane final-filter final-sampler views-lane views-filter \
 	done; \
 	$(MAKE) verify || status=1; \
 	$(MAKE) verify-eco || status=1; \
+	$(MAKE) verify-compact || status=1; \
 	exit $$status

@@ -5,22 +5,25 @@ HANDOFF_LOGS := $(BUILD)/handoff_logs
 # Folder of the final layouts to hand off. Given as an absolute path, it matches no rule of the flow, so the
 # layouts are taken as they stand instead of being brought up to date first.
 HANDOFF_BUILD := $(BUILD)
-HANDOFF_SETS := closed revised
+HANDOFF_SETS := closed revised compact
 HANDOFF_LEVELS := lane filter sampler
 HANDOFF_PARTITIONS := lane filter
 HANDOFF_TOP := sampler
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# Build folder of each design: the closed one, and the revised one with the lane's ECO
+# Build folder of each design: the closed one, the revised one with the lane's ECO, and the compact derivative
 HANDOFF_FOLDER_closed_lane := lane
 HANDOFF_FOLDER_closed_filter := filter
 HANDOFF_FOLDER_closed_sampler := sampler
 HANDOFF_FOLDER_revised_lane := lane_eco
 HANDOFF_FOLDER_revised_filter := filter
 HANDOFF_FOLDER_revised_sampler := sampler_eco
+HANDOFF_FOLDER_compact_lane := lane_compact
+HANDOFF_FOLDER_compact_filter := filter
+HANDOFF_FOLDER_compact_sampler := sampler_compact
 handoff-source = $(HANDOFF_BUILD)/$(HANDOFF_FOLDER_$(1)_$(2))
-handoff-constraints = constraints/$(if $(filter revised_lane,$(1)_$(2)),lane_eco,$(2)).sdc
+handoff-constraints = constraints/$(if $(filter revised_lane compact_lane,$(1)_$(2)),lane_eco,$(2)).sdc
 
 # Cell Liberty of each corner, and the SRAMs' typical view in the lane
 HANDOFF_LIBERTY_slow := $(SLOW_LIBERTY)
@@ -61,9 +64,11 @@ handoff-corner = $(word 1,$(subst :, ,$(1)))
 handoff-flow-corner = $(word 2,$(subst :, ,$(1)))
 $(foreach corner,$(HANDOFF_VIEW_CORNERS),\
   $(eval $(call top-view,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/sampler,$(HANDOFF_BUILD)/lane,sampler))\
-  $(eval $(call top-view,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/sampler_eco,$(HANDOFF_BUILD)/lane_eco,sampler_eco)))
+  $(eval $(call top-view,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/sampler_eco,$(HANDOFF_BUILD)/lane_eco,sampler_eco))\
+  $(eval $(call top-view,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/sampler_compact,$(HANDOFF_BUILD)/lane_compact,sampler_compact)))
 $(HANDOFF_BUILD)/sampler/views/sampler.lef: $(HANDOFF_BUILD)/sampler/views/sampler_slow.lib
 $(HANDOFF_BUILD)/sampler_eco/views/sampler.lef: $(HANDOFF_BUILD)/sampler_eco/views/sampler_slow.lib
+$(HANDOFF_BUILD)/sampler_compact/views/sampler.lef: $(HANDOFF_BUILD)/sampler_compact/views/sampler_slow.lib
 
 # Partition views of layouts taken as they stand, made from the final database where one is missing or older.
 # The flow's own rules cover the build folder.
@@ -71,10 +76,12 @@ ifneq ($(HANDOFF_BUILD),$(BUILD))
 $(foreach corner,$(HANDOFF_VIEW_CORNERS),\
   $(eval $(call handoff-view,lane,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/lane,lane,))\
   $(eval $(call handoff-view,filter,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/filter,filter,))\
-  $(eval $(call handoff-view,lane,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/lane_eco,lane_eco,)))
+  $(eval $(call handoff-view,lane,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/lane_eco,lane_eco,))\
+  $(eval $(call handoff-view,lane,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/lane_compact,lane_compact,)))
 $(HANDOFF_BUILD)/lane/views/lane.lef: $(HANDOFF_BUILD)/lane/views/lane_slow.lib
 $(HANDOFF_BUILD)/filter/views/filter.lef: $(HANDOFF_BUILD)/filter/views/filter_slow.lib
 $(HANDOFF_BUILD)/lane_eco/views/lane.lef: $(HANDOFF_BUILD)/lane_eco/views/lane_slow.lib
+$(HANDOFF_BUILD)/lane_compact/views/lane.lef: $(HANDOFF_BUILD)/lane_compact/views/lane_slow.lib
 endif
 
 # Copies of one design's database, layout, netlist, parasitics and views, and its constraints:
@@ -144,9 +151,10 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,closed,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,revised,$(level))))
+$(foreach level,lane sampler,$(eval $(call handoff-level,compact,$(level))))
 
-# The revised design carries the closed filter
-$(HANDOFF)/revised/filter/%: $(HANDOFF)/closed/filter/%
+# The revised and compact designs carry the closed filter
+$(HANDOFF)/revised/filter/% $(HANDOFF)/compact/filter/%: $(HANDOFF)/closed/filter/%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -212,15 +220,18 @@ define handoff-budget-run
 endef
 
 # Views that a chip team takes of each design. The closed lane's budgets, which the top was built for, are
-# timed against both lanes.
+# timed against every lane.
 .PHONY: handoff handoff-check handoff-fault handoff-budget handoff-budget-fault
 handoff: $(HANDOFF_FILES)
 	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF)/%))
 	$(call handoff-read,$(HANDOFF)/closed,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/closed)
 	$(call handoff-read,$(HANDOFF)/revised,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/revised)
+	$(call handoff-read,$(HANDOFF)/compact,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/compact)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane,$(HANDOFF_LOGS)/budget/closed_lane)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/closed_lane_eco)
+	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_compact,$(HANDOFF_LOGS)/budget/closed_lane_compact)
 	$(call handoff-budget-run,$(HANDOFF)/revised,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/revised_lane_eco)
+	$(call handoff-budget-run,$(HANDOFF)/compact,lane,$(HANDOFF_BUILD)/lane_compact,$(HANDOFF_LOGS)/budget/compact_lane_compact)
 	@echo "$@: PASS"
 
 # Check a hand-off folder without building it

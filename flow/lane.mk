@@ -36,15 +36,20 @@ check-faults-lane: check-place-lane
 	$(call placed-fault,supply_grid,supply grid,$(LANE_FAULTS)/supply_grid.odb,$(LANE_SDC))
 	$(call placed-fault,supply_pin,supply pins,$(LANE_FAULTS)/supply_pin.odb,$(LANE_SDC))
 
-# Run the floorplan check on a DEF of the placed lane with a cell in the blocked corner, an SRAM turned away,
-# a pin on the wrong edge and a cut chain, which it must fail
-.PHONY: check-floorplan-fault-lane
-check-floorplan-fault-lane: $(lane_BUILD)/floorplan_check.txt
-	mkdir -p $(LANE_FAULTS)
-	GOOD_DEF=$(lane_BUILD)/placed.def BAD_DEF=$(LANE_FAULTS)/floorplan.def CHECK_LEF='$(LANE_LEF)' \
-	openroad -no_splash -exit tests/cases/lane_bad_floorplan.tcl > $(LANE_FAULTS)/floorplan_damage.log 2>&1
-	! CHECK_DEF=$(LANE_FAULTS)/floorplan.def CHECK_LEF='$(LANE_LEF)' CHECK_SETTINGS=$(lane_BUILD)/objects/asap7/lane/base/vars.tcl \
-	  openroad -no_splash -exit $(lane_CHECK) > $(LANE_FAULTS)/floorplan_check.log 2>&1
-	grep "FAIL: " $(LANE_FAULTS)/floorplan_check.log
-	grep -q "Floorplan check: [0-9]* failed" $(LANE_FAULTS)/floorplan_check.log
-	@echo "$@: PASS (the damaged floorplan failed its check)"
+# Run the floorplan check on a DEF of a placed lane with a cell in the blocked corner, an SRAM turned away,
+# a pin on the wrong edge and a cut chain, which it must fail: $(call floorplan-fault,level,prefix)
+define floorplan-fault
+.PHONY: check-floorplan-fault-$(1)
+check-floorplan-fault-$(1): $$($(1)_BUILD)/floorplan_check.txt
+	mkdir -p $$($(1)_BUILD)/faults
+	GOOD_DEF=$$($(1)_BUILD)/placed.def BAD_DEF=$$($(1)_BUILD)/faults/floorplan.def CHECK_LEF='$$($(2)_LEF)' \
+	openroad -no_splash -exit tests/cases/lane_bad_floorplan.tcl > $$($(1)_BUILD)/faults/floorplan_damage.log 2>&1
+	! CHECK_DEF=$$($(1)_BUILD)/faults/floorplan.def CHECK_LEF='$$($(2)_LEF)' \
+	  CHECK_SETTINGS=$$($(1)_BUILD)/objects/asap7/$(1)/base/vars.tcl \
+	  openroad -no_splash -exit $$($(1)_CHECK) > $$($(1)_BUILD)/faults/floorplan_check.log 2>&1
+	grep "FAIL: " $$($(1)_BUILD)/faults/floorplan_check.log
+	grep -q "Floorplan check: [0-9]* failed" $$($(1)_BUILD)/faults/floorplan_check.log
+	@echo "$$@: PASS (the damaged floorplan failed its check)"
+endef
+
+$(eval $(call floorplan-fault,lane,LANE))

@@ -19,6 +19,9 @@ define run-corner-report
 endef
 
 # Stages of one partition: $(call partition-stages,name,prefix of its settings)
+# The settings are PREFIX_RTL, _SDC, _LIBERTY, _FAST_LIBERTY, _LEF and _CLOCKS; PREFIX_TOP names the module
+# where it differs from the level's name, PREFIX_SDC_SOURCES the files that the SDC sources from its own
+# folder, PREFIX_SCRIPTS the scripts shared from another level's folder, and PREFIX_CHECK the floorplan check.
 # The flow runs its steps in order, since a step's side files have no rule of their own, so its make
 # gets one job even where the levels are built side by side.
 define partition-stages
@@ -34,20 +37,21 @@ $(1)_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 $(2)_SYNTH_LIBERTY ?= $$($(2)_LIBERTY)
 $(2)_SYNTH_LEF ?= $$($(2)_LEF)
 $$($(1)_BUILD)/synth.stamp: FORCE
-	$$(call content-stamp,$$@,$$($(2)_RTL) $$($(2)_SDC) tools/synth.tcl,$(SYNTHESIS_VERSION) $$($(2)_SYNTH_LIBERTY) $$($(2)_SYNTH_LEF) $(DONT_USE_CELLS))
+	$$(call content-stamp,$$@,$$($(2)_RTL) $$($(2)_SDC) $$($(2)_SDC_SOURCES) tools/synth.tcl,$(SYNTHESIS_VERSION) $$($(2)_SYNTH_LIBERTY) $$($(2)_SYNTH_LEF) $(DONT_USE_CELLS))
 
 $$($(1)_BUILD)/synth.v: $$($(1)_BUILD)/synth.stamp
-	$$(call run-synthesis,$(1),$$($(2)_RTL),$$($(2)_SDC),$$($(2)_SYNTH_LIBERTY),$$($(2)_SYNTH_LEF),$$@,$$($(1)_BUILD)/reports)
+	$$(call run-synthesis,$$(or $$($(2)_TOP),$(1)),$$($(2)_RTL),$$($(2)_SDC),$$($(2)_SYNTH_LIBERTY),$$($(2)_SYNTH_LEF),$$@,$$($(1)_BUILD)/reports)
 
 # Floorplan, SRAMs, taps, scan flops and power grid
 $$($(1)_BUILD)/floorplan.stamp: $$($(1)_BUILD)/synth.v FORCE
-	$$(call content-stamp,$$@,$$($(1)_BUILD)/synth.v $$($(2)_SDC) flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_cells.tcl,$(ROUTER_VERSION) $(FLOW_HOME) $(DONT_USE_CELLS))
+	$$(call content-stamp,$$@,$$($(1)_BUILD)/synth.v $$($(2)_SDC) flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$($(2)_SCRIPTS) flow/scripts/scan_swap.tcl flow/scripts/scan_cells.tcl,$(ROUTER_VERSION) $(FLOW_HOME) $(DONT_USE_CELLS))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_BUILD)/floorplan.stamp $$($(1)_BUILD)/synth.v
 	rm -rf $$($(1)_RESULTS) $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports/asap7
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_BUILD)/synth.v $$($(1)_RESULTS)/1_2_yosys.v
 	cp $$($(2)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(if $$($(2)_SDC_SOURCES),cp $$($(2)_SDC_SOURCES) $$($(1)_RESULTS)/)
 	$$($(1)_FLOW) $$@ $$($(1)_RESULTS)/2_floorplan.sdc
 
 # Global placement with scan stitching, then optional detailed placement
@@ -69,7 +73,7 @@ $$($(1)_BUILD)/placed.def: $$($(1)_BUILD)/placed.odb flow/scripts/report_placeme
 	mv $$@.new $$@
 
 # Floorplan and scan targets of the placed partition
-$(1)_CHECK := $$(or $$(wildcard flow/$(1)/check.tcl),flow/scripts/check_floorplan.tcl)
+$(1)_CHECK := $$(or $$($(2)_CHECK),$$(wildcard flow/$(1)/check.tcl),flow/scripts/check_floorplan.tcl)
 $$($(1)_BUILD)/floorplan_check.txt: $$($(1)_BUILD)/placed.def $$($(1)_CHECK) flow/$(1)/config.mk
 	$$($(1)_FLOW) vars > /dev/null
 	CHECK_DEF=$$< CHECK_LEF='$$($(2)_LEF)' CHECK_SETTINGS=$$($(1)_BUILD)/objects/asap7/$(1)/base/vars.tcl \
@@ -90,7 +94,7 @@ $$($(1)_BUILD)/placed.v: $$($(1)_BUILD)/placed.odb flow/scripts/write_netlist.tc
 
 # Equivalence of the placed netlist with the RTL
 equiv-$(1): $$($(1)_BUILD)/placed.v
-	$$(call run-equivalence,$(1),$$($(2)_RTL),$$($(2)_LIBERTY),$$($(2)_CLOCKS),$$($(1)_BUILD)/compared.v,$$($(1)_BUILD)/reports/stages,$$($(1)_BUILD)/equivalence)
+	$$(call run-equivalence,$$(or $$($(2)_TOP),$(1)),$$($(2)_RTL),$$($(2)_LIBERTY),$$($(2)_CLOCKS),$$($(1)_BUILD)/compared.v,$$($(1)_BUILD)/reports/stages,$$($(1)_BUILD)/equivalence)
 
 # Constraints, macros and supply of the placed partition
 $$($(1)_BUILD)/placed_check.txt: $$($(1)_BUILD)/placed.odb flow/scripts/check_placed.tcl $$($(2)_SDC)

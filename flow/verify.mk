@@ -3,13 +3,20 @@
 CHECKS := $(BUILD)/checks
 LEVELS := lane filter sampler
 
+# Build levels that stand for the lane and the top, and the prefixes of their settings
+LANE_LEVEL ?= lane
+SAMPLER_LEVEL ?= sampler
+upper = $(shell echo '$(1)' | tr a-z A-Z)
+LANE_PREFIX = $(call upper,$(LANE_LEVEL))
+SAMPLER_PREFIX = $(call upper,$(SAMPLER_LEVEL))
+
 # Each check takes the latest stage whose database exists, unless lane_CHECK_ODB, filter_CHECK_ODB or
 # sampler_CHECK_ODB names another
 CHECK_STAGES ?= final routed cts placed
 latest-stage = $(or $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage)))),$(lastword $(CHECK_STAGES)))
-lane_CHECK_ODB ?= $(BUILD)/lane/$(call latest-stage,lane).odb
+lane_CHECK_ODB ?= $(BUILD)/$(LANE_LEVEL)/$(call latest-stage,$(LANE_LEVEL)).odb
 filter_CHECK_ODB ?= $(BUILD)/filter/$(call latest-stage,filter).odb
-sampler_CHECK_ODB ?= $(BUILD)/sampler/$(call latest-stage,sampler).odb
+sampler_CHECK_ODB ?= $(BUILD)/$(SAMPLER_LEVEL)/$(call latest-stage,$(SAMPLER_LEVEL)).odb
 
 define newline
 
@@ -128,14 +135,14 @@ SLVT_LIMIT := 28
 FILTER_ORIENTATION := R0
 KEEPOUT_SIZE := $(shell sed -n 's/^export KEEPOUT_SIZE *= *//p' flow/sampler/config.mk)
 
-# Floorplan check of a level on its latest database: $(call floorplan-check,level,prefix,folder)
+# Floorplan check of a level on its latest database: $(call floorplan-check,level,build level,prefix,folder)
 define floorplan-check
 	@echo "Floorplan check of $(1) on $($(1)_CHECK_ODB)"
-	@CHECK_ODB=$($(1)_CHECK_ODB) CHECK_DEF=$(3)/$(1).def \
-	$(call run-router,flow/scripts/write_check_def.tcl,$(3)/$(1)_def.log) > /dev/null $(call or-fail,layout of $(1))
-	@$($(1)_FLOW) vars > /dev/null
-	@CHECK_DEF=$(3)/$(1).def CHECK_LEF='$($(2)_LEF)' CHECK_SETTINGS=$($(1)_BUILD)/objects/asap7/$(1)/base/vars.tcl \
-	openroad -no_splash -exit $($(1)_CHECK) 2>&1 | tee $(3)/$(1)_floorplan.txt $(call or-fail,floorplan of $(1))
+	@CHECK_ODB=$($(1)_CHECK_ODB) CHECK_DEF=$(4)/$(1).def \
+	$(call run-router,flow/scripts/write_check_def.tcl,$(4)/$(1)_def.log) > /dev/null $(call or-fail,layout of $(1))
+	@$($(2)_FLOW) vars > /dev/null
+	@CHECK_DEF=$(4)/$(1).def CHECK_LEF='$($(3)_LEF)' CHECK_SETTINGS=$($(2)_BUILD)/objects/asap7/$(2)/base/vars.tcl \
+	openroad -no_splash -exit $($(2)_CHECK) 2>&1 | tee $(4)/$(1)_floorplan.txt $(call or-fail,floorplan of $(1))
 endef
 
 # Targets of a partition, with the keep-out mapped into it: $(call partition-targets,level,database,folder)
@@ -146,11 +153,11 @@ endef
 
 .PHONY: targets-check
 targets-check:
-	$(call require,$(foreach level,$(LEVELS),$($(level)_CHECK_ODB)) $(SAMPLER_VIEW_FILES))
+	$(call require,$(foreach level,$(LEVELS),$($(level)_CHECK_ODB)) $($(SAMPLER_PREFIX)_VIEW_FILES))
 	$(call start-timer,$(CHECKS)/targets)
-	$(call floorplan-check,lane,LANE,$(CHECKS)/targets)
-	$(call floorplan-check,filter,FILTER,$(CHECKS)/targets)
-	$(call floorplan-check,sampler,SAMPLER,$(CHECKS)/targets)
+	$(call floorplan-check,lane,$(LANE_LEVEL),$(LANE_PREFIX),$(CHECKS)/targets)
+	$(call floorplan-check,filter,filter,FILTER,$(CHECKS)/targets)
+	$(call floorplan-check,sampler,$(SAMPLER_LEVEL),$(SAMPLER_PREFIX),$(CHECKS)/targets)
 	@TARGET_ODB=$(sampler_CHECK_ODB) SLVT_LIMIT=$(SLVT_LIMIT) KEEPOUT_SIZE=$(KEEPOUT_SIZE) \
 	KEEPOUT_IMAGES=$(CHECKS)/targets/keepout.txt FILTER_ORIENTATION=$(FILTER_ORIENTATION) \
 	$(call run-router,flow/scripts/check_targets.tcl,$(CHECKS)/targets/sampler_targets.txt) $(call or-fail,targets of sampler)
@@ -199,13 +206,15 @@ endef
 
 # Flat timing session: $(call flat-session,check,corner,liberty,folder,top parasitics,log suffix,mode)
 define flat-session
-	SIGNOFF_MODE=$(7) FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY='$(3) $(SRAM_LIBERTY)' FLAT_TOP=sampler \
+	SIGNOFF_MODE=$(7) FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_JOINT_INPUTS=$(FLAT_JOINT_INPUTS) FLAT_LIBERTY='$(3) $(SRAM_LIBERTY)' FLAT_TOP=sampler \
 	FLAT_NETLISTS='$(foreach level,$(LEVELS),$(4)/$(level).v)' FLAT_SDC=$(SAMPLER_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	FLAT_PARASITICS='$(foreach instance,$(FLAT_INSTANCES),$(instance) $(4)/$(patsubst u_%,%,$(instance:u_lane%=u_lane)).spef) top $(5)' \
 	$(call run-router,flow/scripts/flat_timing.tcl,$(4)/flat_$(7)_$(2)_$(1)$(6).txt)
 endef
 
-# Setup and hold in both modes at both corners, each in a session of its own
+# Setup and hold in both modes at both corners, each in a session of its own, with the router's joint-input
+# timing off unless FLAT_JOINT_INPUTS is 1
+FLAT_JOINT_INPUTS ?= 0
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_CHECKS := setup hold
@@ -214,12 +223,12 @@ flat-liberty = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(FAST_LIBERTY))
 # Netlists and parasitics of every level
 .PHONY: flat-inputs flat-timing flat-timing-fault
 flat-inputs:
-	$(call require,$(foreach level,$(LEVELS),$($(level)_CHECK_ODB)) $(SAMPLER_VIEW_FILES))
+	$(call require,$(foreach level,$(LEVELS),$($(level)_CHECK_ODB)) $($(SAMPLER_PREFIX)_VIEW_FILES))
 	$(call start-timer,$(CHECKS)/flat)
 	$(foreach level,$(LEVELS),$(call check-netlist,$(level),$(CHECKS)/flat)$(newline))
-	$(call level-parasitics,lane,$(LANE_LIBERTY),$(CHECKS)/flat)
+	$(call level-parasitics,lane,$($(LANE_PREFIX)_LIBERTY),$(CHECKS)/flat)
 	$(call level-parasitics,filter,$(FILTER_LIBERTY),$(CHECKS)/flat)
-	$(call level-parasitics,sampler,$(SAMPLER_LIBERTY),$(CHECKS)/flat)
+	$(call level-parasitics,sampler,$($(SAMPLER_PREFIX)_LIBERTY),$(CHECKS)/flat)
 
 # Run every session before failing, so that each reports, then gather the boundary lines
 flat-timing: flat-inputs
@@ -232,7 +241,7 @@ flat-timing: flat-inputs
 	  grep -q "^Flat timing: $$check $$mode $$corner \(PASS\|FAIL\)" $$log || touch $(CHECKS)/flat/$${mode}_$${corner}_$${check}.failed; \
 	  grep -h -E '^(Boundary|Gate|Worst) ' $$log; \
 	done; done; done | tee $(CHECKS)/flat/summary.txt
-	$(call stop-timer,$(CHECKS)/flat,Flat timing of $(foreach level,$(LEVELS),$($(level)_CHECK_ODB)) with $(FLAT_CLOCKS) clocks)
+	$(call stop-timer,$(CHECKS)/flat,Flat timing of $(foreach level,$(LEVELS),$($(level)_CHECK_ODB)) with $(FLAT_CLOCKS) clocks and joint inputs $(FLAT_JOINT_INPUTS))
 	@failed=$$(cd $(CHECKS)/flat && ls *.failed 2> /dev/null | sed 's/\.failed//'); \
 	if [ -n "$$failed" ]; then echo "$@: FAIL ($$(echo $$failed))"; exit 1; fi
 	@echo "$@: PASS"

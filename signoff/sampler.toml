@@ -1,4 +1,4 @@
-include = ["signoff/sampler.limits.toml", "signoff/sampler_common.toml"]
+include = ["signoff/sampler.limits.toml", "signoff/sampler_common.toml", "signoff/sampler_power.toml"]
 design = "designs/sampler.json"
 
 # Partition views: the final ones, or the placed ones for an early run (-D views=placed_views)

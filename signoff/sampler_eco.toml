@@ -1,4 +1,4 @@
-include = ["signoff/sampler.limits.toml", "signoff/sampler_common.toml"]
+include = ["signoff/sampler.limits.toml", "signoff/sampler_common.toml", "signoff/sampler_power.toml"]
 design = "designs/sampler_eco.json"
 
 # Views, GDS and sign-off run of the revised lane in all four placements

@@ -1,5 +1,7 @@
 # Sampler partition boundaries at one corner
 
+source [file join [file dirname [info script]] partition_folder.tcl]
+
 foreach library $::env(REPORT_LIBERTY) {
   read_liberty $library
 }
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     continue
   }
-  set report [open $::env(PARTITION_BUILD)/[$master getName]/final_tree.$corner]
+  set report [open $::env(PARTITION_BUILD)/[partition_folder [$master getName]]/final_tree.$corner]
   set text [read $report]
   close $report
   if {![regexp "Arrival clk $corner registers +\\d+ pins: min +\[-\\d.\]+, max +\[-\\d.\]+, mean +(\[-\\d.\]+)" $text -> inside]} {

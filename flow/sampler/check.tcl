@@ -123,7 +123,8 @@ if {$keepout eq ""} {
   }
 }
 
-# Lanes in a 2 x 2 cluster around the keep-out, each with its blocked corner toward it
+# Lanes in a 2 x 2 cluster by the keep-out, each with its blocked corner toward it. A west lane starts west
+# of the keep-out's centre and an east lane east of it, so the keep-out may fall inside the west column.
 set plan {
   u_lane0 {R0 west north}
   u_lane1 {MY east north}
@@ -143,7 +144,7 @@ dict for {name place} $plan {
   if {[$inst getOrient] ne $orientation} {
     fail "$name is turned [$inst getOrient], not $orientation"
   }
-  set west [expr {[$box xMax] <= $center_x}]
+  set west [expr {[$box xMin] < $center_x}]
   set north [expr {[$box yMin] >= $center_y}]
   if {$west != ($column eq "west") || $north != ($row eq "north")} {
     fail "$name is not $row-$column of the keep-out"

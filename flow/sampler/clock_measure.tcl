@@ -1,5 +1,7 @@
 # Sampler clock arrivals
 
+source [file join [file dirname [info script]] partition_folder.tcl]
+
 # Name the input pin of the cell that drives a pin's net
 proc driver_input {pin} {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
@@ -26,7 +28,7 @@ proc register_mean {} {
 
 # Read a partition's mean register arrival at a corner from its own routed run
 proc internal_mean {master corner} {
-  set report [open $::env(PARTITION_BUILD)/$master/final_tree.$corner]
+  set report [open $::env(PARTITION_BUILD)/[partition_folder $master]/final_tree.$corner]
   set text [read $report]
   close $report
   if {![regexp "Arrival clk $corner registers +\\d+ pins: min +\[-\\d.\]+, max +\[-\\d.\]+, mean +(\[-\\d.\]+)" $text -> mean]} {

@@ -63,7 +63,14 @@ foreach pin $::partition_clock_pins {
   }
   set stops {}
   set last_x $port_x
-  if {$side_y < $port_y - 100} {
+  if {$side_y < $port_y - 100 && [info exists ::env(CLOCK_CHAIN_AROUND)]} {
+    # Pass the instance named, whose channel has no rows for buffers, with a buffer north and south of it
+    set around [[$block findInst $::env(CLOCK_CHAIN_AROUND)] getBBox]
+    lappend stops [list $channel_x [expr {[microns [$around yMax]] + 4}]]
+    lappend stops [list $channel_x [expr {[microns [$around yMin]] - 4}]]
+    lappend stops [list $channel_x $side_y]
+    set last_x $channel_x
+  } elseif {$side_y < $port_y - 100} {
     for {set y [expr {$port_y - 70}]} {$y > $side_y + 30} {set y [expr {$y - 70}]} {
       lappend stops [list $channel_x $y]
     }

@@ -41,10 +41,15 @@ foreach net [$block getNets] {
   }
 }
 
-# Corner blockage in the south-east corner
-set size [expr {round($::env(CORNER_BLOCKAGE_SIZE) * $dbu)}]
-set corner [list [expr {[$die xMax] - $size}] [$die yMin] [$die xMax] [expr {[$die yMin] + $size}]]
-puts "Check: corner blockage [expr {$size / double($dbu)}] um square, nothing placed or drawn on M1 to M6"
+# Corner blockage in the south-east corner, square unless its width and height are given
+if {[info exists ::env(CORNER_BLOCKAGE_SIZE)]} {
+  set ::env(CORNER_BLOCKAGE_WIDTH) $::env(CORNER_BLOCKAGE_SIZE)
+  set ::env(CORNER_BLOCKAGE_HEIGHT) $::env(CORNER_BLOCKAGE_SIZE)
+}
+set corner_width [expr {round($::env(CORNER_BLOCKAGE_WIDTH) * $dbu)}]
+set corner_height [expr {round($::env(CORNER_BLOCKAGE_HEIGHT) * $dbu)}]
+set corner [list [expr {[$die xMax] - $corner_width}] [$die yMin] [$die xMax] [expr {[$die yMin] + $corner_height}]]
+puts "Check: corner blockage $::env(CORNER_BLOCKAGE_WIDTH) x $::env(CORNER_BLOCKAGE_HEIGHT) um, nothing placed or drawn on M1 to M6"
 set placement_blocked 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -103,28 +108,54 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# SRAMs on the west edge of the core, pins toward the logic
-puts "Check: SRAMs in $::env(MACRO_ORIENTATION) on the west edge"
+# SRAMs on their planned edges of the core, pins toward the logic. Without a plan every SRAM stands on the
+# west edge in the one orientation given.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort -dictionary $srams]
+if {[info exists ::env(MACRO_PLAN)]} {
+  set plan $::env(MACRO_PLAN)
+} else {
+  set plan {}
+  foreach name $srams {
+    lappend plan west $::env(MACRO_ORIENTATION)
+  }
+}
+puts "Check: SRAMs placed as planned, $plan"
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
 set macro_area 0.0
-set macros 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+if {[llength $srams] == 0} {
+  fail "no SRAM found"
+} elseif {2 * [llength $srams] != [llength $plan]} {
+  fail "[llength $srams] SRAMs found, [expr {[llength $plan] / 2}] planned"
+}
+foreach name $srams {edge orientation} $plan {
+  if {$name eq ""} {
+    break
   }
-  incr macros
+  set inst [$block findInst $name]
   set box [$inst getBBox]
-  if {[$inst getOrient] ne $::env(MACRO_ORIENTATION)} {
-    fail "SRAM [$inst getName] is turned [$inst getOrient], not $::env(MACRO_ORIENTATION)"
+  if {[$inst getOrient] ne $orientation} {
+    fail "SRAM $name is turned [$inst getOrient], not $orientation"
   }
-  if {abs([$box xMin] - [$die xMin] - $::env(CORE_MARGIN) * $dbu) > $dbu / 10} {
-    fail "SRAM [$inst getName] is not on the west edge of the core"
+  if {$edge eq "west"} {
+    set off_edge [expr {abs([$box xMin] - [$die xMin] - $margin)}]
+  } else {
+    set off_edge [expr {abs([$die xMax] - $margin - [$box xMax])}]
+  }
+  if {$off_edge > $dbu / 10} {
+    fail "SRAM $name is not on the $edge edge of the core"
+  }
+  if {[overlap {*}$corner [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    fail "SRAM $name lies in the corner blockage"
   }
   set macro_area [expr {$macro_area + ([$box getDX] + $halo_x) * double([$box getDY] + 2 * $halo_y) / ($dbu * $dbu)}]
-}
-if {$macros == 0} {
-  fail "no SRAM found"
 }
 
 # Utilization of the free core area
@@ -135,7 +166,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   }
 }
-set corner_in_core [expr {($::env(CORNER_BLOCKAGE_SIZE) - $::env(CORE_MARGIN)) ** 2}]
+set corner_in_core [expr {($::env(CORNER_BLOCKAGE_WIDTH) - $::env(CORE_MARGIN)) * ($::env(CORNER_BLOCKAGE_HEIGHT) - $::env(CORE_MARGIN))}]
 set core_width [expr {[$die dx] / double($dbu) - 2 * $::env(CORE_MARGIN)}]
 set core_height [expr {[$die dy] / double($dbu) - 2 * $::env(CORE_MARGIN)}]
 set free_area [expr {$core_width * $core_height - $macro_area - $corner_in_core}]

@@ -16,12 +16,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Turn an SRAM with its pins to the west
+# Turn an SRAM with its pins away from the logic
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    set orientation [expr {[$inst getOrient] eq "MY" ? "R0" : "MY"}]
     $inst setPlacementStatus PLACED
-    $inst setOrient R0
-    puts "Turned [$inst getName] to R0"
+    $inst setOrient $orientation
+    puts "Turned [$inst getName] to $orientation"
     break
   }
 }
