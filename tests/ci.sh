@@ -68,6 +68,21 @@ signoff_step early-filter signoff/filter.toml --early build/filter/synth.v --out
 step synth-sampler make synth-sampler placed-views
 signoff_step early-sampler signoff/sampler.toml --early build/sampler/synth.v -D views=placed_views --out "$out/early-sampler"
 
+# Compact derivative: the lane's placement with its floorplan check, shown failing on a damaged copy, and the
+# constraints of both levels before routing
+step place-lane_compact make place-lane_compact
+step check-floorplan-fault-lane_compact make check-floorplan-fault-lane_compact
+signoff_step early-lane_compact signoff/lane_compact.toml --early build/lane_compact/placed.def --out "$out/early-lane_compact"
+step synth-sampler_compact make synth-sampler_compact
+signoff_step early-sampler_compact signoff/sampler_compact.toml --early build/sampler_compact/synth.v -D views=placed_views \
+  --out "$out/early-sampler_compact"
+
+# Bump tables of both tops, as their generator writes them
+step bumps bash -c 'python3 flow/scripts/bumps.py 344.52 172.26 --output build/ci/sampler_power.toml \
+  && cmp build/ci/sampler_power.toml signoff/sampler_power.toml \
+  && python3 flow/scripts/bumps.py 303.48 151.74 --row-offset -10.53 --output build/ci/sampler_compact_power.toml \
+  && cmp build/ci/sampler_compact_power.toml signoff/sampler_compact_power.toml'
+
 # The revised lane's outline and pin comparison, shown failing on a moved pin
 step lef-check-fault make lef-check-fault LEF_FAULT_VIEW=build/lane/placed_views/lane.lef
 
