@@ -9,7 +9,7 @@ LANE_COMPACT_LIBERTY := $(LANE_LIBERTY)
 LANE_COMPACT_FAST_LIBERTY := $(LANE_FAST_LIBERTY)
 LANE_COMPACT_LEF := $(LANE_LEF)
 LANE_COMPACT_CLOCKS := $(LANE_CLOCKS)
-LANE_COMPACT_SCRIPTS := flow/lane/grid.tcl flow/lane/stitch.tcl
+LANE_COMPACT_SCRIPTS := flow/lane/stitch.tcl
 
 $(eval $(call partition-stages,lane_compact,LANE_COMPACT))
 
@@ -34,8 +34,9 @@ $(foreach folder,views placed_views,\
   $(foreach corner,slow typical fast,$(eval $(lane_compact_BUILD)/$(folder)/lane_$(corner).lib: $(lane_compact_BUILD)/$(folder)/lane.sdc)))
 $(lane_compact_BUILD)/placed_views/lane.lef: $(lane_compact_BUILD)/placed_views/lane_slow.lib
 
-.PHONY: views-lane_compact
+.PHONY: views-lane_compact placed-views-lane_compact
 views-lane_compact: $(foreach corner,slow typical fast,$(lane_compact_BUILD)/views/lane_$(corner).lib)
+placed-views-lane_compact: $(foreach corner,slow typical fast,$(lane_compact_BUILD)/placed_views/lane_$(corner).lib)
 
 # Compact sampler, the top's RTL of the patched copy around the compact lane and the closed filter
 COMPACT_VIEW_FOLDERS := $(BUILD)/lane_compact/views/lane $(BUILD)/filter/views/filter

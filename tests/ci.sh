@@ -73,7 +73,7 @@ signoff_step early-sampler signoff/sampler.toml --early build/sampler/synth.v -D
 step place-lane_compact make place-lane_compact
 step check-floorplan-fault-lane_compact make check-floorplan-fault-lane_compact
 signoff_step early-lane_compact signoff/lane_compact.toml --early build/lane_compact/placed.def --out "$out/early-lane_compact"
-step synth-sampler_compact make synth-sampler_compact
+step synth-sampler_compact make synth-sampler_compact placed-views-lane_compact
 signoff_step early-sampler_compact signoff/sampler_compact.toml --early build/sampler_compact/synth.v -D views=placed_views \
   --out "$out/early-sampler_compact"
 

@@ -46,8 +46,11 @@ export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree and timing repair behind it
+# Clock tree and timing repair behind it. The setup margin covers what routing and the clock trim take from
+# the top's paths after the repair at global route: 31 ps on the lanes' read data into the top's
+# configuration block when the repair kept none.
 export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
 export TREE_SDC_FILE = $(SDC_FILE)
 
