@@ -154,7 +154,11 @@ $(foreach level,lane sampler,$(eval $(call handoff-level,revised,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,compact,$(level))))
 
 # The revised and compact designs carry the closed filter
-$(HANDOFF)/revised/filter/% $(HANDOFF)/compact/filter/%: $(HANDOFF)/closed/filter/%
+$(HANDOFF)/revised/filter/%: $(HANDOFF)/closed/filter/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/compact/filter/%: $(HANDOFF)/closed/filter/%
 	mkdir -p $(@D)
 	cp $< $@
 
