@@ -8,19 +8,25 @@ tells you what the chip must provide and what you can expect at the
 boundary. The ports, registers and their behaviour are given in the
 Calicuta-TS interface document.
 
-Two designs are delivered. The revised design is the one to integrate: it is
-the closed design with the late change, the clamp ahead of the segment index,
-made as an ECO of the lane. The closed design is the database before that
-change. Both have the same outline, ports, pins, registers, clock structure
-and port timing, and the top's own layout is identical in both. Only the
-lane's layout inside its outline, and so the merged GDS and the lane's
-timing views, differ. Everything below holds for both unless a design is
-named.
+Three designs are delivered. The revised design is the closed design with
+the late change, the clamp ahead of the segment index, made as an ECO of the
+lane. The closed design is the database before that change. Both have the
+same outline, ports, pins, registers, clock structure and port timing, and
+the top's own layout is identical in both. Only the lane's layout inside its
+outline, and so the merged GDS and the lane's timing views, differ. The
+compact design is the revised RTL laid out afresh in a smaller outline, with
+the same ports, registers, pin edges, clock structure and port timing as the
+revised design, but other pin positions and its own layout. Integrate the
+compact design where the chip's floorplan is made for its outline, and the
+revised design where it is made for release 1.0's. Everything below holds
+for all three unless a design is named.
 
 Placement on the chip
 ---------------------
 
-The outline is a 2:1 rectangle of 344.52 x 172.26 um, fixed since RTL freeze.
+The outline is a 2:1 rectangle, 344.52 x 172.26 um for the closed and
+revised designs and 303.48 x 151.74 um for the compact design. The pins lie
+on these edges in all three:
 
 .. list-table::
    :header-rows: 1
@@ -40,12 +46,21 @@ Leave the thermal and process monitor's 20 x 20 um keep-out free of your own
 wiring below M7. It is centred at one third of the width from the west edge
 and at half the height, and the block places and routes nothing on M1 to M6
 there. The sensor wiring may cross the block on M7 over the keep-out only.
+In the compact design the keep-out spans (91.142, 65.87) to (111.142, 85.87)
+um and lies inside the blocked corners of ``u_lane0`` and ``u_lane2``, and
+the pins stand at other positions along the same edges.
 
 Supplies
 --------
 
 VDD and VSS are the M9 straps of the block's mesh. Feed each rail from bumps
 at a 50 um pitch or closer, each bump spread over several points of its pad.
+The sign-off drop figures take bumps at a 43.2 um pitch for each rail,
+given by ``flow/scripts/bumps.py``: from the die's lower left corner in the
+closed and revised designs, and with the rows centred on the die in the
+compact design. The compact lane's M6 straps are twice as wide as the closed
+lane's, which brings the compact top's own drop to 1.57% where the denser
+die dropped 2.45% with the closed lane's straps.
 The IR-drop budget of 3% per rail is split 2.4% for the top's mesh and 0.6%
 inside each partition. The SRAMs are taken at 3 mW each, which is an
 estimate, since their only Liberty view is typical.
@@ -103,10 +118,11 @@ so you need not load them again after one.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of two designs from their final layouts.
-The closed design goes into ``build/handoff/closed/LEVEL/`` and the revised
-design, which is the closed design with the late change made to the lane,
-into ``build/handoff/revised/LEVEL/``. LEVEL is ``sampler`` for the block and
+``make handoff`` collects the views of three designs from their final
+layouts. The closed design goes into ``build/handoff/closed/LEVEL/``, the
+revised design, which is the closed design with the late change made to the
+lane, into ``build/handoff/revised/LEVEL/``, and the compact design into
+``build/handoff/compact/LEVEL/``. LEVEL is ``sampler`` for the block and
 ``lane`` or ``filter`` for a partition. Like the other targets, it first
 brings each final layout up to date. To take the layouts of a build folder as
 they stand, name the folder by its absolute path in ``HANDOFF_BUILD``. A
@@ -122,20 +138,25 @@ down through the hierarchy and for work on a partition.
    * - Level
      - Closed design
      - Revised design
+     - Compact design
    * - ``lane``
      - ``build/lane``, ``constraints/lane.sdc``
      - ``build/lane_eco``, ``constraints/lane_eco.sdc``
+     - ``build/lane_compact``, ``constraints/lane_eco.sdc``
    * - ``filter``
      - ``build/filter``, ``constraints/filter.sdc``
+     - the same files as the closed design
      - the same files as the closed design
    * - ``sampler``
      - ``build/sampler``, ``constraints/sampler.sdc``
      - ``build/sampler_eco``, ``constraints/sampler.sdc``
+     - ``build/sampler_compact``, ``constraints/sampler.sdc``
 
 The revised top has the closed top's database, netlist and SPEF, because the
 top is not changed. Its GDS has the revised lane merged in, and its Liberty
-views are written with the revised lane's views. The file names keep the
-design names in both sets.
+views are written with the revised lane's views. The compact set has its
+own lane and top and the closed filter. The file names keep the design names
+in every set.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +221,10 @@ the final database with its extracted parasitics. Each design's means come
 from its own database. The top's mean leaves out the partitions' clock pins,
 because the top's tree brings the partitions' registers to the top's mean
 within 2 ps. Shift mode has the same clock network and the same means. The
-final layouts of this release give these means, the same in both designs,
-since the late change leaves the lane's clock tree as it was (the revised
-lane's means differ by less than 0.05 ps).
+final layouts of this release give these means. The closed and revised
+designs share theirs, since the late change leaves the lane's clock tree as
+it was (the revised lane's means differ by less than 0.05 ps), and the
+compact design has its own.
 
 .. list-table::
    :header-rows: 1
@@ -213,28 +235,33 @@ lane's means differ by less than 0.05 ps).
      - Mean arrival at FF (``-min``)
    * - ``lane``
      - ``clk``
-     - 202.1 ps
-     - 107.0 ps
+     - 202.1 ps (compact 202.6 ps)
+     - 107.0 ps (compact 106.4 ps)
    * - ``filter``
      - ``clk``
      - 148.4 ps
      - 82.7 ps
    * - ``sampler``
      - ``clk``
-     - 372.3 ps
-     - 213.5 ps
+     - 372.3 ps (compact 391.9 ps)
+     - 213.5 ps (compact 214.3 ps)
    * - ``sampler``
      - ``cfg_clk``
-     - 55.9 ps
-     - 29.1 ps
+     - 55.9 ps (compact 55.7 ps)
+     - 29.1 ps (compact 28.4 ps)
 
 For example, the lane's texel inputs have a budget of 450 ps outside and 37
 ps at the earliest, so ``lane_func.sdc`` sets them to 652.1 ps for ``-max``
 and 144.0 ps for ``-min``.
 
-Time setup at the slow corner and hold at the fast corner. At another corner
-the port delays keep the slow and fast figures, so its port paths are off by
-the difference in clock arrival. The delays also count from the mean itself,
+Each SDC file serves two corners: the slow corner for setup and the fast
+corner for hold, the corners at which the block is signed off, because its
+``-max`` delays carry the slow corner's mean arrival and its ``-min`` delays
+the fast corner's. The typical Liberty views are there for power and for
+setup at the typical corner. Do not judge port hold at the typical corner
+with these files: the clock arrives later there than at the fast corner, so
+the ``-min`` delays are too early by the difference, and the release 1.0
+top's port hold reads up to -18.7 ps at the typical corner with them. The delays also count from the mean itself,
 while sign-off counts from a register near the mean whose arrival is derated.
 On the current layouts this gives the input paths up to 31 ps more slack than
 sign-off and the output paths up to 31 ps less, and every port slack is
@@ -263,8 +290,9 @@ gives the partition. It counts from the clock port like the other files. The
 top's clock is balanced against the closed partition's means, so a revised
 partition is held to the closed partition's figures at its clock pin.
 ``make handoff`` therefore times the closed lane's budget file against the
-final netlist and SPEF of both the closed and the revised lane, and the
-revised set's own budget file against the revised lane. The generator checks
+final netlist and SPEF of the closed, the revised and the compact lane, and
+the revised and compact sets' own budget files against their own lanes. One
+lane budget thus holds for every lane of the release. The generator checks
 that the constraints give every port of each row of the specification's table
 the outside budget of that row, and stops if one differs. A row that names no
 port covers the functional ports of its direction, since the table gives no
@@ -273,7 +301,7 @@ budget for the clock and scan ports.
 Checks
 ~~~~~~
 
-``make handoff`` ends by checking both sets. Every file must be present and
+``make handoff`` ends by checking every set. Every file must be present and
 not empty, and each Liberty view of the top must have both clock pins and the
 arcs of the texel, pixel and register ports. Every view must then read in a
 fresh session of its own:
@@ -307,8 +335,9 @@ an input or to an output, setup at SS or hold at FF.
    * - Command
      - Checks
    * - ``make handoff-check HANDOFF_CHECK_DIR=folder``
-     - the same checks on a copy you received, with ``closed`` and
-       ``revised`` in the folder (``HANDOFF_SETS=revised`` for one set)
+     - the same checks on a copy you received, with ``closed``,
+       ``revised`` and ``compact`` in the folder (``HANDOFF_SETS=compact``
+       for one set)
    * - ``make handoff-budget BUDGET_BUILD=build/lane_eco``
      - the closed lane's budget SDC against ``final.v`` and ``final.spef`` of
        that build folder (``BUDGET_LEVEL=filter`` for the filter,
@@ -326,14 +355,14 @@ an input or to an output, setup at SS or hold at FF.
 Known limits
 ------------
 
-These hold for both designs unless a design is named.
+These hold for every design unless a design is named.
 
 - Closed design only: an R', G' or B' outside 0 to 1, negative or of one and
   above, wraps into the segment index and gives a wrong output, which the
   sticky flags in ``STATUS`` show. Full-range and narrow-range peak white
-  lie in this case. The revised design clamps instead, as the interface
-  document gives in its segment index section.
-- Nominal white sets the out-of-range flags in both designs, because the
+  lie in this case. The revised and compact designs clamp instead, as the
+  interface document gives in its segment index section.
+- Nominal white sets the out-of-range flags in every design, because the
   range factors are rounded up (narrow white gives ``r = 2^20 + 16``).
 - The coefficient table is within 15 FP16 ULP of the exact PQ curve and
   within 3 ULP of the exact HLG curve. The specification's known limits give
