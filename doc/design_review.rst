@@ -287,9 +287,9 @@ filter channel with the clock chains in it and a 30.564 um blocked corner.
        there. The filter channel can never reach 14 um under the 12 um
        limit.
      - West strip 14.04 um, so the blocked corner grows to 35.208 um and
-       the lane to 109.728 x 63.18 um. The filter channel (now 5.34 um) is
-       blocked for placement over the filter's height, and the chains pass
-       it with a buffer north and south of the filter.
+       the lane to 109.728 x 63.18 um. The filter channel (now 5.34 um) has
+       its rows cut over the filter's height, and the chains pass it with a
+       buffer north and south of the filter.
      - the tap rule of ``signoff run --early`` and of the whole sign-off of
        ``sampler_compact``; the floorplan script stops on a channel outside
        4 to 12 um

@@ -673,17 +673,21 @@ keep-out and 2 um above and below it.
      - R0
 
 The channels are 4.0 um between the lanes and 5.34 um from the lanes to the
-filter. The filter channel is blocked for placement over the filter's height
-and carries wires only. The strips are 10.15 um of core above the north
+filter. The filter channel has no rows over the filter's height and carries
+wires only. The strips are 10.15 um of core above the north
 lanes and below the south lanes, and the west strip 14.04 um. The texel pins
 stand above lanes 0 and 1 as in release 1.0, the quad fields, ``clk`` and
 ``rst_n`` north of the filter channel, and the pixel link under the filter's
 pixel pins on the south edge. The register port, ``cfg_clk`` and the scan
 ports stay on the west edge, where the register block fills the west strip.
 
-The power grid and the clock structure are those of release 1.0. The lanes'
+The power grid and the clock structure are those of release 1.0, but for
+the lane's M6 straps, which are 0.576 um wide instead of 0.288 um. The lanes'
 M6 supply pins join the top's M7 straps wherever they cross, and the M8 and
-M9 mesh covers the whole die. The bumps keep their 43.2 um pitch for each
+M9 mesh covers the whole die. The die carries the power of release 1.0's on
+22% less area, and with the closed lane's straps the top's own drop reached
+2.44% at the lanes' centres, over its 2.4% share. The wider straps take twice
+the V6 cuts at each crossing. The bumps keep their 43.2 um pitch for each
 rail and their columns, and their rows are centred on the die: VDD pads at
 y = 11.07, 54.27, 97.47 and 140.67 um, and VSS pads at 32.67, 75.87 and
 119.07 um. Each partition clock pin keeps a chain of its own. The chains of
@@ -691,6 +695,12 @@ lanes 2 and 3 pass the filter channel with a buffer north and south of the
 filter, since the channel has no rows for cells. The clock arrivals and the
 lane's clock-to-pin delay are measured again on the compact lane, and the
 top's chains are trimmed to them as in release 1.0.
+
+The lane's timing repair keeps 30 ps of setup margin, so that the flat
+timing of the hierarchy holds with the router's joint-input timing on, which
+read a release 1.0 lane path about 25 ps later than the lane's own timing.
+The top's repair keeps 30 ps too, since routing and the clock trim took 31 ps
+from the lanes' coefficient read data into the configuration block.
 
 Known limits
 ------------

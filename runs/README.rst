@@ -307,6 +307,96 @@ a working tree whose changes that commit then took in.
      - 0
      - 0
      - 6,702, 3,307, 59,347 (die)
+   * - compact-lane-1
+     - dd108c5
+     - lane_compact
+     - final database, sign-off
+     - 0 (+51.9 sign-off, index +157.7)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 6,933 (die)
+   * - compact-top-1
+     - before dd108c5
+     - sampler_compact
+     - detailed placement failed, end caps under the filter channel's blockage
+     - not reached
+     - not reached
+     - not judged
+     - not reached
+     - not routed
+     - 46,050 (die)
+   * - compact-top-2
+     - dd108c5
+     - sampler_compact
+     - final database, sign-off failed ``ir`` (2.44% VDD, 2.45% VSS)
+     - 0 (+48.7 sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 46,050 (die)
+   * - compact-top-3
+     - before 5e0f57e
+     - sampler_compact
+     - final database, M7 straps at half pitch, not taken
+     - 0 (+47.6 router)
+     - 0
+     - +2.9 (FF, router)
+     - 2
+     - 0
+     - 46,050 (die)
+   * - compact-top-4
+     - before 5e0f57e
+     - sampler_compact
+     - final database, M7 straps in the partitions' grid, not taken
+     - 0 (+31.7 router)
+     - 0
+     - +8.1 (FF, router)
+     - 0
+     - 0
+     - 46,050 (die)
+   * - compact-top-5
+     - before 5e0f57e
+     - sampler_compact
+     - final database, half-pitch M7 with 5% of M3 reserved, not taken
+     - 0 (+25.2 router)
+     - 0
+     - -1.7 (FF, router)
+     - 1
+     - 0
+     - 46,050 (die)
+   * - compact-lane-2
+     - 5e0f57e
+     - lane_compact
+     - final database, M6 straps twice as wide, sign-off
+     - 0 (+53.0 sign-off, index +103.9)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 6,933 (die)
+   * - compact-top-6
+     - before 5e0f57e
+     - sampler_compact
+     - final database on compact-lane-2
+     - -14.2 (router), +10.1 (sign-off)
+     - -45.6 (router)
+     - -20.6 (FF, router), +3.0 (sign-off)
+     - 0
+     - 0
+     - 46,050 (die)
+   * - compact-top-7
+     - 5e0f57e
+     - sampler_compact
+     - final database with 30 ps setup margin, sign-off
+     - 0 (+36.8 sign-off, +14.0 flat)
+     - 0
+     - +2.7 (FF, sign-off), +8.7 flat
+     - 2
+     - 0
+     - 46,050 (die)
 
 Records
 -------
@@ -318,6 +408,8 @@ Records
 - ``filter_route.rst``: runs filter-2 to filter-4.
 - ``sampler_route.rst``: runs sampler-5 to sampler-13.
 - ``lane_eco.rst``: runs eco-1 to eco-3, the late change as an ECO of the lane.
+- ``compact.rst``: runs compact-lane-1 and -2 and compact-top-1 to -7, the
+  compact derivative's floorplan.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
   release run.
 - ``own_checks.rst``: the project's own checks beyond sign-off.

@@ -411,3 +411,64 @@ open item.
 The check was seen to fail on a damaged input: ``flat-timing-fault`` reads a
 top SPEF with heavier wiring and fails ``func`` setup at SS.
 
+
+The compact hierarchy
+---------------------
+
+``make verify-compact`` runs every check above on the compact lane in all
+four placements, the closed filter and the compact top, and then flat timing
+a second time with the router's joint-input timing on
+(``FLAT_JOINT_INPUTS=1``). The figures below are from the layouts of commit
+5e0f57e (compact-lane-2 and compact-top-7), in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Worst, joint inputs off
+     - Worst, joint inputs on
+     - Least across a boundary (both)
+   * - func, SS, setup
+     - +14.0
+     - +14.0
+     - +14.0, lane status and read data
+   * - func, SS, hold
+     - +13.8
+     - +13.8
+     - +44.3 (+44.1 with joint inputs), filter pixels
+   * - func, FF, setup
+     - +250.7
+     - +250.7
+     - +434.2, lane status and read data
+   * - func, FF, hold
+     - +8.7
+     - +8.7
+     - +14.0, texel distribution
+   * - shift, SS, setup
+     - +6,152.3
+     - +6,149.7
+     - +6,154.9, partition resets
+   * - shift, SS, hold
+     - +13.8
+     - +13.8
+     - +44.3 (+44.1), filter pixels
+   * - shift, FF, setup
+     - +6,493.9
+     - +6,493.9
+     - +6,501.3, partition resets
+   * - shift, FF, hold
+     - +8.7
+     - +8.7
+     - +11.8, scan chains into the partitions
+
+No path misses with joint-input timing on or off, so release 1.0's open item
+on the lane's multiplier path does not carry over: the compact lane's repair
+keeps 30 ps of setup in hand, and the worst setup path of the whole design
+is now the lanes' coefficient read data into the top's configuration block,
+which joint inputs do not change. The other checks passed: the scan shift
+through all 23 chains (1,654 cycles), the reset simulation, the targets (lane
+57.4% of its free core, filter 62.5%, SLVT 21.5% lane, 7.9% filter, 18.8%
+top; channels 4.008, 4.000 and 5.352 um), the combined drop (2.04% VDD and
+1.97% VSS: top 1.575% and 1.516%, lane 0.465% and 0.450%), the result
+register, and the cell counts (lane 18,723, filter 13,832 and the top's own
+11,180 logic cells; 99,904 in all with four lanes).
