@@ -260,8 +260,9 @@ corner for hold, the corners at which the block is signed off, because its
 the fast corner's. The typical Liberty views are there for power and for
 setup at the typical corner. Do not judge port hold at the typical corner
 with these files: the clock arrives later there than at the fast corner, so
-the ``-min`` delays are too early by the difference, and the release 1.0
-top's port hold reads up to -18.7 ps at the typical corner with them. The delays also count from the mean itself,
+the ``-min`` delays are too early by the difference. With them the closed
+and revised tops' port hold reads up to -18.7 ps at the typical corner, and
+the compact top's -31.4 ps, while every port holds at the fast corner. The delays also count from the mean itself,
 while sign-off counts from a register near the mean whose arrival is derated.
 On the current layouts this gives the input paths up to 31 ps more slack than
 sign-off and the output paths up to 31 ps less, and every port slack is

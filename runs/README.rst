@@ -397,6 +397,17 @@ a working tree whose changes that commit then took in.
      - 2
      - 0
      - 46,050 (die)
+   * - release-1.1
+     - 8cfb421
+     - all seven
+     - ``make signoff`` with ``--release`` from a fresh clone, three designs
+       to GDS, sign-off, own checks and hand-off
+     - 0 (as release, and +53.0 compact lane, +36.8 compact top, sign-off)
+     - 0
+     - as release, and +9.3, +2.7 (FF)
+     - as the runs above
+     - 0
+     - 6,933, 46,050 (compact die)
 
 Records
 -------
@@ -411,6 +422,6 @@ Records
 - ``compact.rst``: runs compact-lane-1 and -2 and compact-top-1 to -7, the
   compact derivative's floorplan.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
-  release run.
+  release runs of releases 1.0 and 1.1.
 - ``own_checks.rst``: the project's own checks beyond sign-off.
 - ``function.rst``: benches, coverage and mutants.

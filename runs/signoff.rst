@@ -1,8 +1,92 @@
 Sign-off runs
 =============
 
-Release run
------------
+Release 1.1 run
+---------------
+
+The release 1.1 run took commit 8cfb421 from a fresh clone with an empty
+``build/`` and ran::
+
+    make -j3 signoff SIGNOFF_FLAGS=--release NUM_CORES=4
+
+It built every level of the closed design to GDS, the revised lane by the
+ECO on the closed lane, the revised top's merged GDS and both levels of the
+compact design, ran ``signoff run --release`` on all seven configurations,
+partitions first, and then ``make verify``, ``make verify-eco`` and
+``make verify-compact``. It ended with exit status 0 after 70.7 minutes. All
+final DEFs were the same files as those of the working build folder, and
+those of the closed and revised designs the same as release 1.0's. The last
+lines of each report::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact: 31 passed; not applicable: frozen, antenna, rebuilt
+
+``record`` passed at all seven. The five configurations of release 1.0 gave
+the figures of its release run below. The compact ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Drop (VDD, VSS)
+     - Power
+     - Run time
+   * - ``lane_compact``
+     - SIGNOFF PASS, 30 checks
+     - +53.0
+     - +9.3
+     - 0.47%, 0.45%
+     - 23.9 mW
+     - 6.0 min
+   * - ``sampler_compact``
+     - SIGNOFF PASS, 31 checks
+     - +36.8
+     - +2.7
+     - 1.57%, 1.52%
+     - 104.8 mW
+     - 12.8 min
+
+Every level was at GDS 5.0 minutes into the run. Sign-off then took
+lane 5.2, filter 3.6, sampler 13.8, revised lane 6.3, revised sampler 16.3,
+compact lane 6.0 and compact sampler 12.8 minutes, and the three own-check
+targets 1.7 minutes together. The own checks passed on all three
+hierarchies, flat timing of the compact one with the router's joint-input
+timing off and on::
+
+    Flat timing of build/lane_compact/final.odb build/filter/final.odb build/sampler_compact/final.odb with propagated clocks and joint inputs 0 in 23 s
+    flat-timing: PASS
+    Flat timing of build/lane_compact/final.odb build/filter/final.odb build/sampler_compact/final.odb with propagated clocks and joint inputs 1 in 29 s
+    flat-timing: PASS
+
+``make handoff`` then ran in the same clone in 8.1 minutes and collected the
+three designs into ``build/handoff/closed/``, ``revised/`` and ``compact/``.
+Every view read in fresh sessions of the open tools, and the closed lane's
+budget SDC passed against all three lanes::
+
+    Sessions passed: 33 of 33                (closed, revised and compact each)
+    Budget SDC of lane from build/handoff/closed, timed against build/lane: PASS
+    Budget SDC of lane from build/handoff/closed, timed against build/lane_eco: PASS
+    Budget SDC of lane from build/handoff/closed, timed against build/lane_compact: PASS
+    PASS lane budget slow: setup: worst 48.4 ps, ports 69.2 ps      (closed budget, compact lane)
+    PASS lane budget fast: hold: worst 8.7 ps, ports 27.8 ps
+    Budget SDC of lane from build/handoff/revised, timed against build/lane_eco: PASS
+    Budget SDC of lane from build/handoff/compact, timed against build/lane_compact: PASS
+    handoff: PASS
+
+At the typical corner the read sessions report the tops' port hold with the
+SDCs' fast-corner arrivals: -18.7 ps for the closed and revised tops and
+-31.4 ps for the compact top, as the integration notes state.
+
+Release 1.0 run
+---------------
 
 The release run took commit bce0792 from a fresh clone with an empty
 ``build/`` and ran::
