@@ -18,12 +18,12 @@ Outline
      - Release 1.0 die
      - Compact die
      - Core
-     - Utilization, routed
+     - Utilization
    * - lane
      - 91.26 x 73.44 um, 6,702.13 um²
      - 109.728 x 63.18 um, 6,932.62 um²
      - 107.568 x 61.02 um
-     - 55.3% placed, cells over the free core
+     - 55.3% placed, 57.4% routed, cells over the free core
    * - sampler
      - 344.52 x 172.26 um, 59,347.02 um²
      - 303.48 x 151.74 um, 46,050.06 um²
