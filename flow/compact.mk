@@ -22,21 +22,19 @@ all: place-lane_compact
 place-lane_compact: $(lane_compact_BUILD)/floorplan_check.txt
 $(eval $(call floorplan-fault,lane_compact,LANE_COMPACT))
 
-# Views of the compact lane at three corners, final and placed, one session a corner in its own flow folder
-$(foreach corner,slow:WC typical:TC fast:BC,\
-  $(eval $(call partition-view,lane,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(lane_compact_BUILD)/final.odb,extracted,$(lane_compact_BUILD)/views,lane_compact))\
-  $(eval $(call partition-view,lane,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(lane_compact_BUILD)/placed.odb,placement,$(lane_compact_BUILD)/placed_views,lane_compact)))
-$(lane_compact_BUILD)/views/lane.lef: $(lane_compact_BUILD)/views/lane_slow.lib
-
-# The views' copies of the constraints source the closed lane's beside them
+# Views of the compact lane at three corners, final and placed, one session a corner in its own flow folder.
+# The views' copies of the constraints source the closed lane's beside them.
+$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call partition-view,lane,$(call view-corner,$(corner)),$(call view-flow-corner,$(corner)),$(lane_compact_BUILD)/final.odb,\
+    extracted,$(lane_compact_BUILD)/views,lane_compact,$(VIEW_INPUTS) $(LANE_COMPACT_SDC) $(lane_compact_BUILD)/views/lane.sdc))\
+  $(eval $(call partition-view,lane,$(call view-corner,$(corner)),$(call view-flow-corner,$(corner)),$(lane_compact_BUILD)/placed.odb,\
+    placement,$(lane_compact_BUILD)/placed_views,lane_compact,$(VIEW_INPUTS) $(LANE_COMPACT_SDC) $(lane_compact_BUILD)/placed_views/lane.sdc)))
 $(foreach folder,views placed_views,\
-  $(eval $(lane_compact_BUILD)/$(folder)/lane.sdc: $(LANE_COMPACT_SDC_SOURCES) ; mkdir -p $$(@D) && cp $$< $$@)\
-  $(foreach corner,slow typical fast,$(eval $(lane_compact_BUILD)/$(folder)/lane_$(corner).lib: $(lane_compact_BUILD)/$(folder)/lane.sdc)))
-$(lane_compact_BUILD)/placed_views/lane.lef: $(lane_compact_BUILD)/placed_views/lane_slow.lib
+  $(eval $(lane_compact_BUILD)/$(folder)/lane.sdc: $(LANE_COMPACT_SDC_SOURCES) ; mkdir -p $$(@D) && cp $$< $$@.new && mv $$@.new $$@))
 
 .PHONY: views-lane_compact placed-views-lane_compact
-views-lane_compact: $(foreach corner,slow typical fast,$(lane_compact_BUILD)/views/lane_$(corner).lib)
-placed-views-lane_compact: $(foreach corner,slow typical fast,$(lane_compact_BUILD)/placed_views/lane_$(corner).lib)
+views-lane_compact: $(call view-files,$(lane_compact_BUILD)/views/lane)
+placed-views-lane_compact: $(call view-files,$(lane_compact_BUILD)/placed_views/lane)
 
 # Compact sampler, the top's RTL of the patched copy around the compact lane and the closed filter
 COMPACT_VIEW_FOLDERS := $(BUILD)/lane_compact/views/lane $(BUILD)/filter/views/filter
@@ -63,12 +61,10 @@ export LANE_CORNER_HEIGHT := $(shell sed -n 's/^export CORNER_BLOCKAGE_HEIGHT *=
 $(eval $(call partition-stages,sampler_compact,SAMPLER_COMPACT))
 
 $(sampler_compact_BUILD)/synth.stamp: $(ECO_SOURCE)/done
-$(sampler_compact_BUILD)/synth.v: $(SAMPLER_COMPACT_SYNTH_VIEW_FILES)
-$(sampler_compact_RESULTS)/2_floorplan.odb: $(SAMPLER_COMPACT_VIEW_FILES)
 $(sampler_compact_BUILD)/final.odb: $(lane_compact_BUILD)/final.gds $(BUILD)/filter/final.gds
 
 # Top paths at the slow corner: texel distribution, lane-to-filter convergence and the links
-$(sampler_compact_BUILD)/timing.txt: $(sampler_compact_BUILD)/placed.odb flow/sampler/report.tcl $(SAMPLER_SDC)
+$(sampler_compact_BUILD)/timing.txt: $(sampler_compact_BUILD)/placed.odb flow/sampler/report.tcl $(SAMPLER_SDC) $(sampler_compact_VIEWS)
 	PLACED_ODB=$< DESIGN_SDC=$(SAMPLER_SDC) SLOW_LIBERTY='$(SAMPLER_COMPACT_LIBERTY)' FLOW_HOME=$(FLOW_HOME) \
 	$(call run-router,flow/sampler/report.tcl,$@.new)
 	mv $@.new $@
@@ -78,13 +74,14 @@ place-sampler_compact: $(sampler_compact_BUILD)/timing.txt
 all: place-sampler_compact
 
 # Clock balance across the partition boundaries and the worst boundary paths, one session a corner
-$(sampler_compact_BUILD)/boundary.txt: $(sampler_compact_BUILD)/final.odb flow/sampler/boundary.tcl $(SAMPLER_SDC) \
-                                       $(lane_compact_BUILD)/final_report.txt $(BUILD)/filter/final_report.txt
+$(sampler_compact_BUILD)/boundary.txt: $(sampler_compact_BUILD)/final.odb flow/sampler/boundary.tcl flow/sampler/partition_folder.tcl \
+                                       $(SAMPLER_SDC) $(sampler_compact_VIEWS) $(lane_compact_BUILD)/final_report.txt $(BUILD)/filter/final_report.txt
 	$(foreach corner,SS:SAMPLER_COMPACT_LIBERTY FF:SAMPLER_COMPACT_FAST_LIBERTY,\
 	  REPORT_ODB=$< REPORT_SDC=$(SAMPLER_SDC) REPORT_PARASITICS=extracted REPORT_CORNER=$(word 1,$(subst :, ,$(corner))) \
 	  REPORT_LIBERTY='$($(word 2,$(subst :, ,$(corner))))' REPORT_DIR=$(sampler_compact_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	  PARTITION_FOLDERS='lane lane_compact' $(call run-router,flow/sampler/boundary.tcl,$@.$(word 1,$(subst :, ,$(corner))))$(newline))
-	grep -h -E '^(Balance|Boundary) ' $@.SS $@.FF > $@
+	grep -h -E '^(Balance|Boundary) ' $@.SS $@.FF > $@.new
+	mv $@.new $@
 
 final-sampler_compact: $(sampler_compact_BUILD)/boundary.txt
 

@@ -74,9 +74,9 @@ $(LANE_ECO_BUILD)/final_report.txt: $(LANE_ECO_BUILD)/final.odb flow/scripts/rep
 	grep -h '^Index before' $(LANE_ECO_BUILD)/eco.txt >> $@
 	cat $@
 
-# Views of the revised lane at three corners, in its own flow folder
-$(foreach corner,slow:WC typical:TC fast:BC,$(eval $(call partition-view,lane,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(LANE_ECO_BUILD)/final.odb,extracted,$(LANE_ECO_BUILD)/views,lane_eco)))
-$(LANE_ECO_BUILD)/views/lane.lef: $(LANE_ECO_BUILD)/views/lane_slow.lib
+# Views of the revised lane at three corners, in its own flow folder, which takes the closed lane's settings
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition-view,lane,$(call view-corner,$(corner)),$(call view-flow-corner,$(corner)),\
+  $(LANE_ECO_BUILD)/final.odb,extracted,$(LANE_ECO_BUILD)/views,lane_eco,$(VIEW_INPUTS) $(LANE_SDC))))
 
 # The revised lane's LEF must keep the closed lane's outline and pins
 $(LANE_ECO_BUILD)/lef_check.txt: $(LANE_ECO_BUILD)/views/lane.lef $(lane_BUILD)/views/lane.lef tests/compare_lef.py
@@ -91,7 +91,7 @@ runs/lane_eco/routed.png: $(LANE_ECO_BUILD)/final.def flow/scripts/picture.tcl
 .PHONY: synth-lane-eco final-lane-eco views-lane-eco
 synth-lane-eco: $(LANE_ECO_BUILD)/synth.v
 final-lane-eco: $(LANE_ECO_BUILD)/final_report.txt $(LANE_ECO_BUILD)/lef_check.txt runs/lane_eco/routed.png
-views-lane-eco: $(foreach corner,slow typical fast,$(LANE_ECO_BUILD)/views/lane_$(corner).lib)
+views-lane-eco: $(call view-files,$(LANE_ECO_BUILD)/views/lane)
 
 # Revised sampler: the closed top with the revised lane merged into its GDS
 SAMPLER_ECO_BUILD := $(BUILD)/sampler_eco
@@ -99,9 +99,10 @@ SAMPLER_ECO_RESULTS := $(abspath $(BUILD))/sampler_eco/results/asap7/sampler/bas
 sampler_eco_FLOW = $(sampler_FLOW) WORK_HOME=$(abspath $(SAMPLER_ECO_BUILD)) \
 	ADDITIONAL_GDS='$(abspath $(LANE_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds)'
 
-# The top's layout is written out again from its unchanged database, and merged with the revised lane's GDS
+# The top's layout is written out again from its unchanged database, and merged with the revised lane's GDS.
+# The merge reads the partitions' outlines that the top's flow names.
 $(SAMPLER_ECO_BUILD)/final.gds $(SAMPLER_ECO_BUILD)/final.def &: $(sampler_BUILD)/final.odb $(LANE_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds \
-                                                                 flow/eco/write_def.tcl
+                                                                 flow/eco/write_def.tcl $(filter %.lef,$(sampler_VIEWS))
 	rm -rf $(SAMPLER_ECO_RESULTS) $(SAMPLER_ECO_BUILD)/logs
 	mkdir -p $(SAMPLER_ECO_RESULTS) $(SAMPLER_ECO_BUILD)/logs/asap7/sampler/base
 	DEF_ODB=$(sampler_BUILD)/final.odb DEF_OUT=$(SAMPLER_ECO_BUILD)/final.def \

@@ -40,48 +40,32 @@ handoff-partition-views = $(foreach partition,$(HANDOFF_PARTITIONS),\
 handoff-build-liberty = $(HANDOFF_LIBERTY_$(3)) $(HANDOFF_MACRO_LIBERTY_$(2)) \
   $(if $(filter $(HANDOFF_TOP),$(2)),$(call handoff-partition-views,$(1),$(3)))
 
-# Timing view and outline of a final layout at one corner, by the partitions' abstract script in the flow
-# named. The rules are written out here, since this file is read before the partition-view macro and the
-# flow commands are defined. $(call handoff-view,design,corner,flow corner,folder,flow,prerequisites)
-define handoff-view
-$(4)/views/$(1)_$(2).lib: $(4)/final.odb $(6)
-	rm -f $$@
-	$$($(5)_FLOW) CORNER=$(3) CORNERS= run RUN_SCRIPT=$(CURDIR)/flow/sampler/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_extracted_$(2) ABSTRACT_CORNER=$(2) ABSTRACT_DB=$(abspath $(4)/final.odb) \
-	  ABSTRACT_PARASITICS=extracted ABSTRACT_DIR=$(abspath $(4)/views) \
-	  $(if $(filter %.lib,$(6)),ADDITIONAL_LIBS='$(abspath $(filter %.lib,$(6)))')
-	test -s $$@
-endef
+# Timing view and outline of a final layout at one corner, by the partitions' view rule in the flow named:
+# $(call handoff-view,design,corner,folder,flow,prerequisites)
+handoff-view = $(call partition-view,$(1),$(call view-corner,$(2)),$(call view-flow-corner,$(2)),$(3)/final.odb,extracted,$(3)/views,$(4),$(5))
 
 # Views of a routed top, which read the partitions' final views of the same corner in place of the slow ones
-# that the top's flow reads: $(call top-view,corner,flow corner,top folder,lane folder,flow)
-define top-view
-$(call handoff-view,sampler,$(1),$(2),$(3),$(5),$(4)/views/lane_$(1).lib $(HANDOFF_BUILD)/filter/views/filter_$(1).lib flow/sampler/abstract.tcl)
-endef
-
-HANDOFF_VIEW_CORNERS := slow:WC typical:TC fast:BC
-handoff-corner = $(word 1,$(subst :, ,$(1)))
-handoff-flow-corner = $(word 2,$(subst :, ,$(1)))
-$(foreach corner,$(HANDOFF_VIEW_CORNERS),\
-  $(eval $(call top-view,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/sampler,$(HANDOFF_BUILD)/lane,sampler))\
-  $(eval $(call top-view,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/sampler_eco,$(HANDOFF_BUILD)/lane_eco,sampler_eco))\
-  $(eval $(call top-view,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/sampler_compact,$(HANDOFF_BUILD)/lane_compact,sampler_compact)))
-$(HANDOFF_BUILD)/sampler/views/sampler.lef: $(HANDOFF_BUILD)/sampler/views/sampler_slow.lib
-$(HANDOFF_BUILD)/sampler_eco/views/sampler.lef: $(HANDOFF_BUILD)/sampler_eco/views/sampler_slow.lib
-$(HANDOFF_BUILD)/sampler_compact/views/sampler.lef: $(HANDOFF_BUILD)/sampler_compact/views/sampler_slow.lib
+# that the top's flow reads: $(call top-view,corner,top folder,lane folder,flow)
+top-view = $(call handoff-view,sampler,$(1),$(2),$(4),\
+  $(3)/views/lane_$(call view-corner,$(1)).lib $(HANDOFF_BUILD)/filter/views/filter_$(call view-corner,$(1)).lib $(VIEW_INPUTS) constraints/sampler.sdc)
+$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler,$(HANDOFF_BUILD)/lane,sampler))\
+  $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_eco,$(HANDOFF_BUILD)/lane_eco,sampler_eco))\
+  $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact,$(HANDOFF_BUILD)/lane_compact,sampler_compact)))
 
 # Partition views of layouts taken as they stand, made from the final database where one is missing or older.
-# The flow's own rules cover the build folder.
+# The flow's own rules cover the build folder. The compact lane's copy of the closed lane's constraints is
+# only written where it is missing.
 ifneq ($(HANDOFF_BUILD),$(BUILD))
-$(foreach corner,$(HANDOFF_VIEW_CORNERS),\
-  $(eval $(call handoff-view,lane,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/lane,lane,))\
-  $(eval $(call handoff-view,filter,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/filter,filter,))\
-  $(eval $(call handoff-view,lane,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/lane_eco,lane_eco,))\
-  $(eval $(call handoff-view,lane,$(call handoff-corner,$(corner)),$(call handoff-flow-corner,$(corner)),$(HANDOFF_BUILD)/lane_compact,lane_compact,)))
-$(HANDOFF_BUILD)/lane/views/lane.lef: $(HANDOFF_BUILD)/lane/views/lane_slow.lib
-$(HANDOFF_BUILD)/filter/views/filter.lef: $(HANDOFF_BUILD)/filter/views/filter_slow.lib
-$(HANDOFF_BUILD)/lane_eco/views/lane.lef: $(HANDOFF_BUILD)/lane_eco/views/lane_slow.lib
-$(HANDOFF_BUILD)/lane_compact/views/lane.lef: $(HANDOFF_BUILD)/lane_compact/views/lane_slow.lib
+$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane,lane,))\
+  $(eval $(call handoff-view,filter,$(corner),$(HANDOFF_BUILD)/filter,filter,))\
+  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_eco,lane_eco,))\
+  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_compact,lane_compact,$(HANDOFF_BUILD)/lane_compact/views/lane.sdc)))
+$(HANDOFF_BUILD)/lane_compact/views/lane.sdc:
+	mkdir -p $(@D)
+	cp constraints/lane.sdc $@.new
+	mv $@.new $@
 endif
 
 # Copies of one design's database, layout, netlist, parasitics and views, and its constraints:
@@ -104,9 +88,7 @@ $(HANDOFF)/$(1)/$(2)/$(2).spef: $(call handoff-source,$(1),$(2))/final_report.tx
 	mkdir -p $$(@D)
 	cp $(call handoff-source,$(1),$(2))/final.spef $$@
 
-# Every corner's session writes the outline again, so copy it after the last
-$(HANDOFF)/$(1)/$(2)/$(2).lef: $(call handoff-source,$(1),$(2))/views/$(2).lef \
-    $(HANDOFF_CORNERS:%=$(call handoff-source,$(1),$(2))/views/$(2)_%.lib)
+$(HANDOFF)/$(1)/$(2)/$(2).lef: $(call handoff-source,$(1),$(2))/views/$(2).lef
 	mkdir -p $$(@D)
 	cp $$< $$@
 

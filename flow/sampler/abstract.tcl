@@ -6,9 +6,21 @@ set corner $::env(ABSTRACT_CORNER)
 set views $::env(ABSTRACT_DIR)
 file mkdir $views
 
+# Put a view that was written under its temporary name in place, but only where its content differs. A view
+# rebuilt alike then keeps its time stamp, so that the levels that read it are not rebuilt.
+proc put_view {path} {
+  if {![catch {exec cmp -s $path.new $path}]} {
+    file delete $path.new
+    puts "Abstract: $path unchanged"
+  } else {
+    file rename -force $path.new $path
+    puts "Abstract: wrote $path"
+  }
+}
+
 # Copy the constraints without the port drivers, which the timing model would count into every arc
 set original [open $::env(SDC_FILE)]
-set copy [open $views/${design}_$corner.sdc w]
+set copy [open $views/${design}_$corner.sdc.new w]
 foreach line [split [read $original] \n] {
   if {![string match *set_driving_cell* $line]} {
     puts $copy $line
@@ -16,6 +28,7 @@ foreach line [split [read $original] \n] {
 }
 close $original
 close $copy
+put_view $views/${design}_$corner.sdc
 
 # Load the partition at this corner alone
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -28,14 +41,22 @@ if {$::env(ABSTRACT_PARASITICS) eq "extracted"} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/abstract_$corner.spef
-  read_spef $::env(RESULTS_DIR)/abstract_$corner.spef
+  write_spef $views/${design}_$corner.spef.new
+  file rename -force $views/${design}_$corner.spef.new $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
 } else {
   read_sdc $views/${design}_$corner.sdc
   estimate_parasitics -placement
 }
 
-# Write the timing view and the outline
+# Write the timing view
 puts "Abstract: $corner view of $design from $::env(ABSTRACT_DB)"
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib.new
+put_view $views/${design}_$corner.lib
+
+# Write the outline in the one session that the rules name for it, so that no other corner rewrites it
+# while a top reads it
+if {$::env(ABSTRACT_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef.new
+  put_view $views/$design.lef
+}
