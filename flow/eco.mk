@@ -55,11 +55,14 @@ $(LANE_ECO_BUILD)/final.odb $(LANE_ECO_BUILD)/final.def $(LANE_ECO_BUILD)/final.
 	rm -f $(LANE_ECO_RESULTS)/6_final.*
 	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
 	$(lane_eco_FLOW) do-6_report do-gds
-	$(foreach suffix,odb def v gds,cp $(LANE_ECO_RESULTS)/6_final.$(suffix) $(LANE_ECO_BUILD)/final.$(suffix)$(newline))
+	$(foreach suffix,odb def v gds,cp $(LANE_ECO_RESULTS)/6_final.$(suffix) $(LANE_ECO_BUILD)/final.$(suffix).new$(newline))
+	$(foreach suffix,odb def v gds,mv $(LANE_ECO_BUILD)/final.$(suffix).new $(LANE_ECO_BUILD)/final.$(suffix)$(newline))
 
-# Routed timing of the revised lane with extracted parasitics, one session a corner
+# Routed timing of the revised lane with extracted parasitics, one session a corner, which write the
+# parasitics beside the final database
+$(LANE_ECO_BUILD)/final.spef: $(LANE_ECO_BUILD)/final_report.txt ;
 $(LANE_ECO_BUILD)/final_report.txt: $(LANE_ECO_BUILD)/final.odb flow/scripts/report_timing.tcl flow/scripts/report_clock_tree.tcl \
-                                    flow/eco/report_clamp.tcl $(LANE_ECO_SDC)
+                                    flow/eco/report_clamp.tcl $(LANE_ECO_SDC) $(LANE_SDC)
 	$(call run-corner-report,report_timing,$<,$(LANE_ECO_SDC),extracted,SS,$(LANE_LIBERTY),$(LANE_ECO_BUILD)/final_timing.SS)
 	$(call run-corner-report,report_timing,$<,$(LANE_ECO_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_ECO_BUILD)/final_timing.FF)
 	REPORT_ODB=$< REPORT_SDC=$(LANE_ECO_SDC) REPORT_CORNER=SS REPORT_LIBERTY='$(LANE_LIBERTY)' \
@@ -69,9 +72,10 @@ $(LANE_ECO_BUILD)/final_report.txt: $(LANE_ECO_BUILD)/final.odb flow/scripts/rep
 	$(call run-corner-report,report_clock_tree,$<,$(LANE_ECO_SDC),extracted,SS,$(LANE_LIBERTY),$(LANE_ECO_BUILD)/final_tree.SS)
 	$(call run-corner-report,report_clock_tree,$<,$(LANE_ECO_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_ECO_BUILD)/final_tree.FF)
 	grep -h -E '^(Setup|Hold|Worst|Index|Arrival|Clamp)[ :]' $(LANE_ECO_BUILD)/final_timing.SS $(LANE_ECO_BUILD)/final_timing.FF \
-	  $(LANE_ECO_BUILD)/clamp_timing.SS $(LANE_ECO_BUILD)/clamp_timing.FF $(LANE_ECO_BUILD)/final_tree.SS $(LANE_ECO_BUILD)/final_tree.FF > $@
-	grep -h '^ECO: [a-z]' $(LANE_ECO_BUILD)/eco.txt | grep -v '^ECO: added ' >> $@
-	grep -h '^Index before' $(LANE_ECO_BUILD)/eco.txt >> $@
+	  $(LANE_ECO_BUILD)/clamp_timing.SS $(LANE_ECO_BUILD)/clamp_timing.FF $(LANE_ECO_BUILD)/final_tree.SS $(LANE_ECO_BUILD)/final_tree.FF > $@.new
+	grep -h '^ECO: [a-z]' $(LANE_ECO_BUILD)/eco.txt | grep -v '^ECO: added ' >> $@.new
+	grep -h '^Index before' $(LANE_ECO_BUILD)/eco.txt >> $@.new
+	mv $@.new $@
 	cat $@
 
 # Views of the revised lane at three corners, in its own flow folder, which takes the closed lane's settings
@@ -85,8 +89,9 @@ $(LANE_ECO_BUILD)/lef_check.txt: $(LANE_ECO_BUILD)/views/lane.lef $(lane_BUILD)/
 
 runs/lane_eco/routed.png: $(LANE_ECO_BUILD)/final.def flow/scripts/picture.tcl
 	mkdir -p $(dir $@)
-	PICTURE_DEF=$< PICTURE_LEF='$(LANE_LEF)' PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_LEF='$(LANE_LEF)' PICTURE_PNG=$@.new.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/scripts/picture.tcl
+	mv $@.new.png $@
 
 .PHONY: synth-lane-eco final-lane-eco views-lane-eco
 synth-lane-eco: $(LANE_ECO_BUILD)/synth.v
@@ -105,15 +110,15 @@ $(SAMPLER_ECO_BUILD)/final.gds $(SAMPLER_ECO_BUILD)/final.def &: $(sampler_BUILD
                                                                  flow/eco/write_def.tcl $(filter %.lef,$(sampler_VIEWS))
 	rm -rf $(SAMPLER_ECO_RESULTS) $(SAMPLER_ECO_BUILD)/logs
 	mkdir -p $(SAMPLER_ECO_RESULTS) $(SAMPLER_ECO_BUILD)/logs/asap7/sampler/base
-	DEF_ODB=$(sampler_BUILD)/final.odb DEF_OUT=$(SAMPLER_ECO_BUILD)/final.def \
+	DEF_ODB=$(sampler_BUILD)/final.odb DEF_OUT=$(SAMPLER_ECO_RESULTS)/6_final.def \
 	$(call run-router,flow/eco/write_def.tcl,$(SAMPLER_ECO_BUILD)/write_def.log)
-	cp $(SAMPLER_ECO_BUILD)/final.def $(SAMPLER_ECO_RESULTS)/6_final.def
 	$(sampler_eco_FLOW) do-gds
-	cp $(SAMPLER_ECO_RESULTS)/6_final.gds $(SAMPLER_ECO_BUILD)/final.gds
+	$(foreach suffix,def gds,cp $(SAMPLER_ECO_RESULTS)/6_final.$(suffix) $(SAMPLER_ECO_BUILD)/final.$(suffix).new$(newline))
+	$(foreach suffix,def gds,mv $(SAMPLER_ECO_BUILD)/final.$(suffix).new $(SAMPLER_ECO_BUILD)/final.$(suffix)$(newline))
 
 # The top's own database, netlist, parasitics and timing report are the closed top's
-$(foreach file,final.odb final.v final.spef final_report.txt,$(eval $(SAMPLER_ECO_BUILD)/$(file): $(sampler_BUILD)/final_report.txt ; \
-  mkdir -p $$(@D) && cp $(sampler_BUILD)/$(file) $$@))
+$(foreach file,final.odb final.v final.spef final_report.txt,$(eval $(SAMPLER_ECO_BUILD)/$(file): $(sampler_BUILD)/$(file) ; \
+  mkdir -p $$(@D) && cp $$< $$@.new && mv $$@.new $$@))
 
 .PHONY: final-sampler-eco
 final-sampler-eco: $(SAMPLER_ECO_BUILD)/final.gds $(foreach file,final.odb final.v final.spef final_report.txt,$(SAMPLER_ECO_BUILD)/$(file))
@@ -121,7 +126,7 @@ final-sampler-eco: $(SAMPLER_ECO_BUILD)/final.gds $(foreach file,final.odb final
 # Show that a moved pin fails the LEF comparison, on the final lane's view or the one named
 LEF_FAULT_VIEW ?= $(lane_BUILD)/views/lane.lef
 .PHONY: lef-check-fault
-lef-check-fault: $(LEF_FAULT_VIEW)
+lef-check-fault: $(LEF_FAULT_VIEW) tests/compare_lef.py tests/cases/lef_bad_pin.py
 	mkdir -p $(ECO)
 	python3 tests/compare_lef.py $< $<
 	python3 tests/cases/lef_bad_pin.py $< $(ECO)/lane_bad_pin.lef

@@ -68,37 +68,37 @@ $(HANDOFF_BUILD)/lane_compact/views/lane.sdc:
 	mv $@.new $@
 endif
 
-# Copies of one design's database, layout, netlist, parasitics and views, and its constraints:
+# Copy a file whole into the hand-off
+define handoff-copy
+	mkdir -p $(@D)
+	cp $< $@.new
+	mv $@.new $@
+endef
+
+# Copies of one design's database, layout, netlist, parasitics, outline and views, and its constraints:
 # $(call handoff-level,set,level)
 define handoff-level
 $(HANDOFF)/$(1)/$(2)/$(2).odb: $(call handoff-source,$(1),$(2))/final.odb
-	mkdir -p $$(@D)
-	cp $$< $$@
+	$$(handoff-copy)
 
 $(HANDOFF)/$(1)/$(2)/$(2).gds: $(call handoff-source,$(1),$(2))/final.gds
-	mkdir -p $$(@D)
-	cp $$< $$@
+	$$(handoff-copy)
 
 $(HANDOFF)/$(1)/$(2)/$(2).v: $(call handoff-source,$(1),$(2))/final.v
-	mkdir -p $$(@D)
-	cp $$< $$@
+	$$(handoff-copy)
 
-# The routed timing report writes the extracted parasitics beside the final database
-$(HANDOFF)/$(1)/$(2)/$(2).spef: $(call handoff-source,$(1),$(2))/final_report.txt
-	mkdir -p $$(@D)
-	cp $(call handoff-source,$(1),$(2))/final.spef $$@
+$(HANDOFF)/$(1)/$(2)/$(2).spef: $(call handoff-source,$(1),$(2))/final.spef
+	$$(handoff-copy)
 
 $(HANDOFF)/$(1)/$(2)/$(2).lef: $(call handoff-source,$(1),$(2))/views/$(2).lef
-	mkdir -p $$(@D)
-	cp $$< $$@
+	$$(handoff-copy)
 
 $(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(call handoff-source,$(1),$(2))/views/$(2)_%.lib
-	mkdir -p $$(@D)
-	cp $$< $$@
+	$$(handoff-copy)
 
 # Mean clock arrival at the registers of the final layout, at the slow and fast corners
 $(HANDOFF_LOGS)/$(1)/$(2)/arrival_%.txt: $(call handoff-source,$(1),$(2))/final.odb \
-    $(call handoff-source,$(1),$(2))/final_report.txt $(call handoff-constraints,$(1),$(2)) constraints/$(2).sdc \
+    $(call handoff-source,$(1),$(2))/final.spef $(call handoff-constraints,$(1),$(2)) constraints/$(2).sdc \
     flow/scripts/handoff_arrival.tcl \
     $(if $(filter $(HANDOFF_TOP),$(2)),$(call handoff-partition-views,$(1),%))
 	mkdir -p $$(@D)
@@ -113,6 +113,7 @@ HANDOFF_SDC_$(1)_$(2) := $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/$(2)/$(2)_%.sdc) \
   $(if $(filter $(2),$(HANDOFF_PARTITIONS)),$(HANDOFF)/$(1)/$(2)/$(2)_budget.sdc)
 $$(HANDOFF_SDC_$(1)_$(2)) &: $(HANDOFF_LOGS)/$(1)/$(2)/arrival_slow.txt $(HANDOFF_LOGS)/$(1)/$(2)/arrival_fast.txt \
     $(call handoff-constraints,$(1),$(2)) constraints/$(2).sdc flow/scripts/handoff_sdc.tcl \
+    $(call handoff-source,$(1),$(2))/final.odb $(if $(filter $(HANDOFF_TOP),$(2)),$(call handoff-partition-views,$(1),slow)) \
     $(if $(filter $(2),$(HANDOFF_PARTITIONS)),$(HANDOFF)/$(1)/$(2)/$(2)_budget.csv)
 	mkdir -p $(HANDOFF)/$(1)/$(2)
 	HANDOFF_LEVEL=$(2) HANDOFF_SDC=$(call handoff-constraints,$(1),$(2)) HANDOFF_DIR=$(HANDOFF)/$(1)/$(2) \
@@ -137,12 +138,10 @@ $(foreach level,lane sampler,$(eval $(call handoff-level,compact,$(level))))
 
 # The revised and compact designs carry the closed filter
 $(HANDOFF)/revised/filter/%: $(HANDOFF)/closed/filter/%
-	mkdir -p $(@D)
-	cp $< $@
+	$(handoff-copy)
 
 $(HANDOFF)/compact/filter/%: $(HANDOFF)/closed/filter/%
-	mkdir -p $(@D)
-	cp $< $@
+	$(handoff-copy)
 
 # Files of a set, below its folder
 HANDOFF_SET_FILES := $(foreach level,$(HANDOFF_LEVELS),\
@@ -186,6 +185,7 @@ endef
 # Read each view in fresh sessions of the open timer, each abstract in one of the open database, each
 # database in one of the router and each GDS in one of the layout viewer:
 # $(call handoff-read,folder,levels,logs,more options)
+HANDOFF_READ_SCRIPTS := $(addprefix flow/scripts/handoff_,read.py read.tcl lef.tcl db.tcl gds.py)
 define handoff-read
 	HANDOFF_LIBERTY_slow='$(HANDOFF_LIBERTY_slow)' HANDOFF_LIBERTY_typical='$(HANDOFF_LIBERTY_typical)' \
 	HANDOFF_LIBERTY_fast='$(HANDOFF_LIBERTY_fast)' \
@@ -207,8 +207,9 @@ endef
 
 # Views that a chip team takes of each design. The closed lane's budgets, which the top was built for, are
 # timed against every lane.
+HANDOFF_BUDGET_FOLDERS := $(addprefix $(HANDOFF_BUILD)/,lane lane_eco lane_compact)
 .PHONY: handoff handoff-check handoff-fault handoff-budget handoff-budget-fault
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/final.v) $(HANDOFF_BUDGET_FOLDERS:%=%/final.spef)
 	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF)/%))
 	$(call handoff-read,$(HANDOFF)/closed,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/closed)
 	$(call handoff-read,$(HANDOFF)/revised,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/revised)
@@ -222,7 +223,7 @@ handoff: $(HANDOFF_FILES)
 
 # Check a hand-off folder without building it
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
-handoff-check:
+handoff-check: $(HANDOFF_READ_SCRIPTS)
 	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF_CHECK_DIR)/%))
 	@for set in $(HANDOFF_SETS); do \
 	  $(call handoff-read,$(HANDOFF_CHECK_DIR)/$$set,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/check/$$set) || exit 1; \
@@ -236,7 +237,10 @@ define handoff-reported
 	@grep -qF -- "$(1)" $(HANDOFF_DAMAGED)/$(2) || { echo "$@: FAIL ($(1) not reported)"; exit 1; }
 	@echo "Reported: $(1)"
 endef
-handoff-fault:
+handoff-fault: $(filter $(HANDOFF)/closed/% $(HANDOFF)/revised/lane/%,$(HANDOFF_FILES)) $(HANDOFF_READ_SCRIPTS) \
+               $(HANDOFF_LOGS)/closed/lane/arrival_slow.txt $(HANDOFF_LOGS)/closed/lane/arrival_fast.txt \
+               $(call handoff-source,closed,lane)/final.odb flow/scripts/handoff_sdc.tcl \
+               tests/cases/handoff_bad_views.py tests/cases/handoff_bad_unset.sdc
 	rm -rf $(HANDOFF_DAMAGED)
 	mkdir -p $(HANDOFF_DAMAGED)/mixed
 	cp -r $(HANDOFF)/closed/lane $(HANDOFF_DAMAGED)/lane
@@ -270,11 +274,11 @@ handoff-fault:
 BUDGET_SET := closed
 BUDGET_LEVEL := lane
 BUDGET_BUILD := $(HANDOFF_BUILD)/$(BUDGET_LEVEL)
-handoff-budget:
+handoff-budget: $(HANDOFF_READ_SCRIPTS)
 	$(call handoff-budget-run,$(HANDOFF_CHECK_DIR)/$(BUDGET_SET),$(BUDGET_LEVEL),$(BUDGET_BUILD),$(HANDOFF_LOGS)/budget/$(BUDGET_SET)_$(notdir $(BUDGET_BUILD)))
 
 # Show that the budget check fails where the texel inputs take 300 ps more outside than the lane was built for
-handoff-budget-fault:
+handoff-budget-fault: $(HANDOFF_READ_SCRIPTS) tests/cases/handoff_bad_budget.py
 	rm -rf $(HANDOFF_LOGS)/budget_damaged
 	mkdir -p $(HANDOFF_LOGS)/budget_damaged/$(BUDGET_LEVEL)
 	cp $(HANDOFF_CHECK_DIR)/$(BUDGET_SET)/$(BUDGET_LEVEL)/$(BUDGET_LEVEL)_budget.sdc $(HANDOFF_LOGS)/budget_damaged/$(BUDGET_LEVEL)

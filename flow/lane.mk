@@ -28,7 +28,8 @@ define placed-fault
 endef
 
 .PHONY: check-faults-lane
-check-faults-lane: check-place-lane
+check-faults-lane: check-place-lane $(lane_BUILD)/placed.odb $(LANE_SDC) flow/scripts/check_placed.tcl \
+                   $(foreach fault,sdc_name sdc_delay macro supply_grid supply_pin,tests/cases/lane_bad_$(fault).tcl)
 	mkdir -p $(LANE_FAULTS)
 	$(call placed-fault,sdc_name,unmatched constraint,$(lane_BUILD)/placed.odb,$(LANE_FAULTS)/sdc_name.sdc)
 	$(call placed-fault,sdc_delay,unconstrained,$(lane_BUILD)/placed.odb,$(LANE_FAULTS)/sdc_delay.sdc)

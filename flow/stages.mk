@@ -75,7 +75,7 @@ $$($(1)_BUILD)/synth.v: $$($(1)_BUILD)/synth.stamp $$(filter $(BUILD)/%,$$($(2)_
 
 # Floorplan, SRAMs, taps, scan flops and power grid
 $$($(1)_BUILD)/floorplan.stamp: $$($(1)_BUILD)/synth.v FORCE
-	$$(call content-stamp,$$@,$$($(1)_BUILD)/synth.v $$($(2)_SDC) flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$($(2)_SCRIPTS) flow/scripts/scan_swap.tcl flow/scripts/scan_cells.tcl,$(ROUTER_VERSION) $(FLOW_HOME) $(DONT_USE_CELLS))
+	$$(call content-stamp,$$@,$$($(1)_BUILD)/synth.v $$($(2)_SDC) $$($(2)_SDC_SOURCES) flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$($(2)_SCRIPTS) flow/scripts/scan_swap.tcl flow/scripts/scan_cells.tcl,$(ROUTER_VERSION) $(FLOW_HOME) $(DONT_USE_CELLS))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_BUILD)/floorplan.stamp $$($(1)_BUILD)/synth.v $$($(1)_VIEWS)
 	rm -rf $$($(1)_RESULTS) $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports/asap7
@@ -93,7 +93,8 @@ $$($(1)_BUILD)/placed.odb: $$($(1)_BUILD)/place.stamp $$($(1)_RESULTS)/2_floorpl
 	rm -f $$($(1)_RESULTS)/3_*
 	$$($(1)_FLOW) -o $$($(1)_RESULTS)/2_floorplan.odb -o $$($(1)_RESULTS)/2_floorplan.sdc \
 	  $$($(1)_RESULTS)/$(PLACE_LAST_STEP).odb
-	cp $$($(1)_RESULTS)/$(PLACE_LAST_STEP).odb $$@
+	cp $$($(1)_RESULTS)/$(PLACE_LAST_STEP).odb $$@.new
+	mv $$@.new $$@
 
 # Timing, utilization and DEF of the placed partition
 $$($(1)_BUILD)/placed.def: $$($(1)_BUILD)/placed.odb flow/scripts/report_placement.tcl $$($(2)_SDC) $$($(1)_VIEWS)
@@ -114,8 +115,9 @@ $$($(1)_BUILD)/floorplan_check.txt: $$($(1)_BUILD)/placed.def $$($(1)_CHECK) flo
 # Picture of the placed partition
 runs/$(1)/placed.png: $$($(1)_BUILD)/placed.def flow/scripts/picture.tcl $$($(1)_VIEWS)
 	mkdir -p $$(dir $$@)
-	PICTURE_DEF=$$< PICTURE_LEF='$$($(2)_LEF)' PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$$< PICTURE_LEF='$$($(2)_LEF)' PICTURE_PNG=$$@.new.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/scripts/picture.tcl
+	mv $$@.new.png $$@
 
 # Placed netlist, with a copy for the equivalence check
 $$($(1)_BUILD)/placed.v: $$($(1)_BUILD)/placed.odb flow/scripts/write_netlist.tcl
@@ -153,7 +155,8 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_BUILD)/cts.stamp $$($(1)_BUILD)/placed.odb $
 $$($(1)_BUILD)/clock_tree.txt: $$($(1)_RESULTS)/4_cts.odb flow/scripts/report_clock_tree.tcl $$($(2)_SDC) $$($(1)_VIEWS)
 	$$(call run-corner-report,report_clock_tree,$$<,$$($(2)_SDC),placement,SS,$$($(2)_LIBERTY),$$@.SS)
 	$$(call run-corner-report,report_clock_tree,$$<,$$($(2)_SDC),placement,FF,$$($(2)_FAST_LIBERTY),$$@.FF)
-	grep -h '^Arrival' $$@.SS $$@.FF > $$@
+	grep -h '^Arrival' $$@.SS $$@.FF > $$@.new
+	mv $$@.new $$@
 
 # Global route with repair on its parasitics, which stops on overflow
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_VIEWS)
@@ -162,7 +165,8 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_VIEWS)
 
 # Overflow and worst slack of the global route, to be read before detailed routing
 $$($(1)_BUILD)/global_route.txt: $$($(1)_RESULTS)/5_1_grt.odb
-	grep -h -E '^Total |FLW-0009' $$($(1)_BUILD)/logs/asap7/$(1)/base/5_1_grt.log > $$@
+	grep -h -E '^Total |FLW-0009' $$($(1)_BUILD)/logs/asap7/$(1)/base/5_1_grt.log > $$@.new
+	mv $$@.new $$@
 	cat $$@
 
 # Detailed route and filler cells
@@ -175,12 +179,12 @@ $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v $$($(1)
     $$($(1)_VIEWS)
 	rm -f $$($(1)_RESULTS)/6_*
 	$$($(1)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_BUILD)/final.odb
-	cp $$($(1)_RESULTS)/6_final.def $$($(1)_BUILD)/final.def
-	cp $$($(1)_RESULTS)/6_final.v $$($(1)_BUILD)/final.v
-	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/final.gds
+	$$(foreach suffix,odb def v gds,cp $$($(1)_RESULTS)/6_final.$$(suffix) $$($(1)_BUILD)/final.$$(suffix).new$$(newline))
+	$$(foreach suffix,odb def v gds,mv $$($(1)_BUILD)/final.$$(suffix).new $$($(1)_BUILD)/final.$$(suffix)$$(newline))
 
-# Routed timing with extracted parasitics, one session a corner, with the overflow and the router's markers
+# Routed timing with extracted parasitics, one session a corner, with the overflow and the router's markers.
+# The sessions write the parasitics beside the final database.
+$$($(1)_BUILD)/final.spef: $$($(1)_BUILD)/final_report.txt ;
 $$($(1)_BUILD)/final_report.txt: $$($(1)_BUILD)/final.odb flow/scripts/report_timing.tcl flow/scripts/report_clock_tree.tcl $$($(2)_SDC) \
                                  $$($(1)_VIEWS)
 	REPORT_ROUTE_LOG=$$($(1)_BUILD)/logs/asap7/$(1)/base/5_1_grt.log REPORT_DETAIL_LOG=$$($(1)_BUILD)/logs/asap7/$(1)/base/5_2_route.log \
@@ -189,14 +193,16 @@ $$($(1)_BUILD)/final_report.txt: $$($(1)_BUILD)/final.odb flow/scripts/report_ti
 	$$(call run-corner-report,report_clock_tree,$$<,$$($(2)_SDC),extracted,SS,$$($(2)_LIBERTY),$$($(1)_BUILD)/final_tree.SS)
 	$$(call run-corner-report,report_clock_tree,$$<,$$($(2)_SDC),extracted,FF,$$($(2)_FAST_LIBERTY),$$($(1)_BUILD)/final_tree.FF)
 	grep -h -E '^(Overflow|Router|Setup|Hold|Worst|Index|Arrival)[ :]' $$($(1)_BUILD)/final_timing.SS $$($(1)_BUILD)/final_timing.FF \
-	  $$($(1)_BUILD)/final_tree.SS $$($(1)_BUILD)/final_tree.FF > $$@
+	  $$($(1)_BUILD)/final_tree.SS $$($(1)_BUILD)/final_tree.FF > $$@.new
+	mv $$@.new $$@
 	cat $$@
 
 # Picture of the routed partition
 runs/$(1)/routed.png: $$($(1)_BUILD)/final.def flow/scripts/picture.tcl $$($(1)_VIEWS)
 	mkdir -p $$(dir $$@)
-	PICTURE_DEF=$$< PICTURE_LEF='$$($(2)_LEF)' PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$$< PICTURE_LEF='$$($(2)_LEF)' PICTURE_PNG=$$@.new.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/scripts/picture.tcl
+	mv $$@.new.png $$@
 
 .PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1)
 cts-$(1): $$($(1)_BUILD)/clock_tree.txt
