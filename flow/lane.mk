@@ -41,12 +41,11 @@ check-faults-lane: check-place-lane $(lane_BUILD)/placed.odb $(LANE_SDC) flow/sc
 # a pin on the wrong edge and a cut chain, which it must fail: $(call floorplan-fault,level,prefix)
 define floorplan-fault
 .PHONY: check-floorplan-fault-$(1)
-check-floorplan-fault-$(1): $$($(1)_BUILD)/floorplan_check.txt
+check-floorplan-fault-$(1): $$($(1)_BUILD)/floorplan_check.txt $$($(1)_SETTINGS) tests/cases/lane_bad_floorplan.tcl
 	mkdir -p $$($(1)_BUILD)/faults
 	GOOD_DEF=$$($(1)_BUILD)/placed.def BAD_DEF=$$($(1)_BUILD)/faults/floorplan.def CHECK_LEF='$$($(2)_LEF)' \
 	openroad -no_splash -exit tests/cases/lane_bad_floorplan.tcl > $$($(1)_BUILD)/faults/floorplan_damage.log 2>&1
-	! CHECK_DEF=$$($(1)_BUILD)/faults/floorplan.def CHECK_LEF='$$($(2)_LEF)' \
-	  CHECK_SETTINGS=$$($(1)_BUILD)/objects/asap7/$(1)/base/vars.tcl \
+	! CHECK_DEF=$$($(1)_BUILD)/faults/floorplan.def CHECK_LEF='$$($(2)_LEF)' CHECK_SETTINGS=$$($(1)_SETTINGS) \
 	  openroad -no_splash -exit $$($(1)_CHECK) > $$($(1)_BUILD)/faults/floorplan_check.log 2>&1
 	grep "FAIL: " $$($(1)_BUILD)/faults/floorplan_check.log
 	grep -q "Floorplan check: [0-9]* failed" $$($(1)_BUILD)/faults/floorplan_check.log

@@ -11,6 +11,12 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Scripts that a Tcl script sources from its own folder or one beside it: $(call tcl-sources,script)
+tcl-sources = $(addprefix $(dir $(1)),$(shell sed -n 's/.*\[file dirname \[info script\]\] \([^]]*\)\].*/\1/p' $(1)))
+
+# Flow settings of a level, which its floorplan checks source: $(call level-settings,level)
+level-settings = $(BUILD)/$(1)/objects/asap7/$(1)/base/vars.tcl
+
 # Timing view of a level at one corner, and with the slow corner its outline, in a session of its own in the
 # flow named (the design's own by default). The session's stamp stands for its run. It writes each view under
 # a temporary name and replaces the view only where the content changed, so that a view rebuilt alike does
@@ -104,11 +110,21 @@ $$($(1)_BUILD)/placed.def: $$($(1)_BUILD)/placed.odb flow/scripts/report_placeme
 	$$(call run-router,flow/scripts/report_placement.tcl,$$($(1)_BUILD)/place_report.txt)
 	mv $$@.new $$@
 
+# Flow settings, written afresh in a folder of their own and moved in, since the flow appends to a settings
+# file that exists. The folder's name is put back where the settings name the objects folder.
+$(1)_SETTINGS := $$(call level-settings,$(1))
+$$($(1)_SETTINGS): flow/$(1)/config.mk
+	rm -rf $$@.folder
+	$$($(1)_FLOW) OBJECTS_DIR=$$(abspath $$@.folder) vars > /dev/null
+	sed 's|$$(abspath $$@.folder)|$$(abspath $$(@D))|g' $$@.folder/vars.tcl > $$@.new
+	rm -rf $$@.folder
+	mv $$@.new $$@
+
 # Floorplan and scan targets of the placed partition
 $(1)_CHECK := $$(or $$($(2)_CHECK),$$(wildcard flow/$(1)/check.tcl),flow/scripts/check_floorplan.tcl)
-$$($(1)_BUILD)/floorplan_check.txt: $$($(1)_BUILD)/placed.def $$($(1)_CHECK) flow/$(1)/config.mk $$($(1)_VIEWS)
-	$$($(1)_FLOW) vars > /dev/null
-	CHECK_DEF=$$< CHECK_LEF='$$($(2)_LEF)' CHECK_SETTINGS=$$($(1)_BUILD)/objects/asap7/$(1)/base/vars.tcl \
+$$($(1)_BUILD)/floorplan_check.txt: $$($(1)_BUILD)/placed.def $$($(1)_CHECK) $$(call tcl-sources,$$($(1)_CHECK)) \
+                                    $$($(1)_SETTINGS) $$($(1)_VIEWS)
+	CHECK_DEF=$$< CHECK_LEF='$$($(2)_LEF)' CHECK_SETTINGS=$$($(1)_SETTINGS) \
 	openroad -no_splash -exit $$($(1)_CHECK) 2>&1 | tee $$@.new
 	mv $$@.new $$@
 

@@ -140,8 +140,7 @@ define floorplan-check
 	@echo "Floorplan check of $(1) on $($(1)_CHECK_ODB)"
 	@CHECK_ODB=$($(1)_CHECK_ODB) CHECK_DEF=$(4)/$(1).def \
 	$(call run-router,flow/scripts/write_check_def.tcl,$(4)/$(1)_def.log) > /dev/null $(call or-fail,layout of $(1))
-	@$($(2)_FLOW) vars > /dev/null
-	@CHECK_DEF=$(4)/$(1).def CHECK_LEF='$($(3)_LEF)' CHECK_SETTINGS=$($(2)_BUILD)/objects/asap7/$(2)/base/vars.tcl \
+	@CHECK_DEF=$(4)/$(1).def CHECK_LEF='$($(3)_LEF)' CHECK_SETTINGS=$(call level-settings,$(2)) \
 	openroad -no_splash -exit $($(2)_CHECK) 2>&1 | tee $(4)/$(1)_floorplan.txt $(call or-fail,floorplan of $(1))
 endef
 
@@ -152,7 +151,7 @@ define partition-targets
 endef
 
 .PHONY: targets-check
-targets-check:
+targets-check: $(foreach level,$(LANE_LEVEL) filter $(SAMPLER_LEVEL),$(call level-settings,$(level)))
 	$(call require,$(foreach level,$(LEVELS),$($(level)_CHECK_ODB)) $($(SAMPLER_PREFIX)_VIEW_FILES))
 	$(call start-timer,$(CHECKS)/targets)
 	$(call floorplan-check,lane,$(LANE_LEVEL),$(LANE_PREFIX),$(CHECKS)/targets)
