@@ -210,8 +210,19 @@ Unpack and range expansion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The code ``c`` of width W (10 or 12) is taken from the container as the
-format says and widened to 12 bits (``c12 = c << 2`` for a 10-bit code). Each
-component is then expanded to a signed value ``n`` with 16 fraction bits
+format says and widened to 12 bits (``c12 = c << 2`` for a 10-bit code).
+
+The compact design after its metal-only change (sign-off configurations
+``lane_compact_eco`` and ``sampler_compact_eco``) widens a 10-bit full-range
+Y code by repeating its two top bits below it, ``c12 = (c << 2) | (c >> 8)``,
+so that code 0 gives 0 and code 1023 gives 4095. Every Y code then lies
+within 0.75 of a 12-bit code of ``c * 4095 / 1023``, the BT.2100 full-range
+value, and 10-bit full-range black and white give exactly the results of
+12-bit ones. Cb and Cr keep ``c << 2``, which holds code 512 exactly at the
+neutral level. The closed, revised and compact designs as released widen
+every 10-bit code with ``c << 2``.
+
+Each component is then expanded to a signed value ``n`` with 16 fraction bits
 (18 bits in all):
 
 .. list-table::
@@ -265,7 +276,10 @@ that moves the texel from the matrix result register into the index stage, so
 a stalled texel or a bubble sets nothing more. Note that nominal white sets
 the flags: narrow-range Y = 940 (10-bit) or 3760 (12-bit) gives
 ``r[i] = 2^20 + 16`` and 12-bit full-range white gives ``r[i] = 2^20``, because
-the range factors are rounded up.
+the range factors are rounded up. 10-bit full-range white (Y = 1023, Cb = Cr =
+512) gives ``r[i] = 2^20`` and sets the flags too in the compact design after
+its metal-only change, and gives ``r[i] = 2^20 - 768`` and sets none in the
+other designs.
 
 Segment index
 ~~~~~~~~~~~~~

@@ -735,8 +735,18 @@ the index and the SRAM word map, would lower them. The 2-ULP requirement is
 stated against the reference model, which evaluates the stored coefficients,
 and every pixel meets it.
 
-10-bit full-range codes are widened to 12 bits and scaled by the 12-bit
-factor, so code 1023 gives R' = 0.999268, 14 PQ codes below the value of
-12-bit white. Nominal white sets the out-of-range flags, since the range
-factors are rounded up.
+In the closed, revised and compact designs as released, 10-bit full-range
+codes are widened to 12 bits with two zero bits and scaled by the 12-bit
+factor, so Y code 1023 gives R' = 0.999268, 14 PQ codes below the value of
+12-bit white. The compact design after its metal-only change carries the
+luma fix that the interface document gives in its unpack and range expansion
+section, and its 10-bit full-range white reaches the R', G' and B' of 12-bit
+white exactly. In every design the Cb and Cr codes keep the zero widening,
+which holds code 512 at exactly 0 but scales by 1/1023.75, so codes 0 and
+1023 lie 1.5 12-bit codes from their BT.2100 values.
+
+Nominal white sets the out-of-range flags, since the range factors are
+rounded up. In the compact design after its metal-only change this holds for
+10-bit full-range white too, which reaches R' = 1.0 exactly. In the other
+designs 10-bit full-range white stays below 1.0 and sets no flag.
 
