@@ -30,7 +30,8 @@ view-flow-corner = $(word 2,$(subst :, ,$(1)))
 partition-view-files = $(2)/$(1)_$(3).lib $(if $(filter slow,$(3)),$(2)/$(1).lef)
 VIEW_INPUTS := flow/sampler/abstract.tcl
 views-newer = ( for view in $(1); do test -s $$view && test -z "$$(find $(2) -newer $$view)" || exit 1; done )
-define partition-view
+partition-view = $(call partition-view-rules,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)),$(strip $(8)))
+define partition-view-rules
 $(6)/$(1)_$(2).stamp: $(4) $(8) \
     $$(if $$(filter-out $$(wildcard $(call partition-view-files,$(1),$(6),$(2))),$(call partition-view-files,$(1),$(6),$(2))),FORCE)
 	rm -f $$@
