@@ -85,6 +85,16 @@ At the typical corner the read sessions report the tops' port hold with the
 SDCs' fast-corner arrivals: -18.7 ps for the closed and revised tops and
 -31.4 ps for the compact top, as the integration notes state.
 
+The release 1.1 run passed with a race in the rules still open, since its
+build happened to write the partitions' views before the tops read them. The
+tops' floorplans listed only the outlines and slow views although they also
+load the fast views, and every corner's view session wrote the outline again.
+Commit a5b8198, with the argument fix of commit 8ad9ace, closes the race by
+writing the outline in the slow session only, writing each view under a
+temporary name and listing the fast and typical views in every rule that reads
+them, from the tops' floorplans to the boundary reports, the hand-off and the
+sign-off targets.
+
 Release 1.0 run
 ---------------
 
