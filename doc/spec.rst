@@ -702,6 +702,125 @@ read a release 1.0 lane path about 25 ps later than the lane's own timing.
 The top's repair keeps 30 ps too, since routing and the clock trim took 31 ps
 from the lanes' coefficient read data into the configuration block.
 
+Spare cells
+-----------
+
+The compact lane and the compact top carry a pool of spare cells, so that a
+fix found after tape-out can be made by changing metal and vias alone. Spare
+cells are implementation cells, as well taps and fill are: they serve no
+function at release, the RTL does not hold them, and every cell count of this
+specification and of the run records gives them apart from the design's own
+cells. The filter is reused as closed and carries no spares, because its
+layout, pins and views are those of release 1.0, and a change inside it would
+need its own masks in any case.
+
+The pool is sized from the changes that it must serve:
+
+* The widening of 10-bit full-range luma (see the interface document,
+  section "Unpack and range expansion"). Made from spares on the synthesized lane, it
+  takes 7 cells: a NOR2 that decodes 10-bit full range, two AOI22 that select
+  the container's two top code bits by alignment, and two AOI21 with two
+  inverters that merge them into the existing code bits 1 and 0, since one
+  of these reaches the adders inverted. The RTL form is two 2:1
+  multiplexers, one shared AND and two OR terms.
+* A small state-machine or register fix, taken as two flip-flops with
+  about six gates (a 2-bit count or a flag with its set and clear).
+* The reach of an ECO wire. A spare drives its new wires on M2 to M4, since
+  M5 and M6 carry the lane's pins and supply straps. At the slow corner, with
+  the extraction settings of the kit (M2 46 ohm and 0.18 fF a micron, M3 36
+  ohm and 0.15 fF, M4 20 ohm and 0.19 fF), 20 um of wire adds about 3.8 fF,
+  which costs an x1 LVT inverter about 19 ps, and under 2 ps of wire delay.
+  A 20 um reach keeps an ECO gate within a few percent of the 941 ps cycle.
+
+Each cluster holds the first change whole and one flip-flop of the second,
+so that two neighbouring clusters serve the register fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count a cluster
+     - Width (um)
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 0.162
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 2
+     - 0.432
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 2
+     - 0.540
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 0.540
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.648
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 1.350
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 0.162
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 0.162
+
+The kit's library has no multiplexer cell, so an AOI22 with the select and
+its complement serves as one, and an XOR2 with an inverter as an XNOR2. A
+cluster is 6.858 um of row, 1.85 um². Cells of x1 strength and LVT are used
+because the design's repair already uses them, and the kit's xp sizes stay
+excluded as in synthesis.
+
+Spare gates are placed after global placement. Every input of a spare gate
+is tied to the cluster's ``TIELO`` cell, every output is left open, and the
+gates, the tie cells and their nets are set dont_touch, so that repair
+neither sizes nor removes them. The ``TIEHI`` cell is a spare source of a
+constant one. The spare flip-flop is a scan flip-flop like every other. Its
+D input is tied low, its clock pin is on the core clock ahead of the tree,
+and it is stitched into the scan chain nearest to it. It is not dont_touch,
+because a dont_touch flip-flop stops the tree builder. A register fix then
+rewires D and QN alone, and the chains and the tree stay whole.
+
+Clusters stand on a grid over the core. A grid point that falls on an SRAM or
+a partition with its halo, a placement blockage, the keep-out or the blocked
+corner moves to the nearest row position outside them, and a point that
+lands within half a pitch of a cluster already placed is dropped. Detailed
+placement then legalizes the cluster's cells around its position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Pitch (um)
+     - Farthest point from a grid point (um)
+   * - compact lane
+     - 5 x 4 over the core
+     - 21.514 x 15.255
+     - 18.4
+   * - compact top
+     - 10 x 5 over the core
+     - 30.240 x 30.132
+     - 30.2
+
+The top's grid is coarser because its own cells stand only in the strips
+and around the filter, where a point that falls inside a lane moves to. The
+number of clusters that survive, their cells by type, the largest distance
+from a standard cell to its nearest cluster and the area against the
+outline's free space are counted on the placed layouts and given in the run
+record of the spare pool. The compact lane's outline, pins and blocked
+corner, and the top's floorplan, stay as released in 1.1.
+
 Known limits
 ------------
 

@@ -9,7 +9,7 @@ LANE_COMPACT_LIBERTY := $(LANE_LIBERTY)
 LANE_COMPACT_FAST_LIBERTY := $(LANE_FAST_LIBERTY)
 LANE_COMPACT_LEF := $(LANE_LEF)
 LANE_COMPACT_CLOCKS := $(LANE_CLOCKS)
-LANE_COMPACT_SCRIPTS := flow/lane/stitch.tcl
+LANE_COMPACT_SCRIPTS := flow/lane/stitch.tcl flow/scripts/spare_pool.tcl flow/scripts/spare_mix.tcl
 
 $(eval $(call partition-stages,lane_compact,LANE_COMPACT))
 
@@ -52,7 +52,7 @@ SAMPLER_COMPACT_SYNTH_LEF := $(CELL_LEF) $(filter %.lef,$(SAMPLER_COMPACT_SYNTH_
 SAMPLER_COMPACT_CLOCKS := clk cfg_clk
 SAMPLER_COMPACT_CHECK := flow/sampler/check.tcl
 SAMPLER_COMPACT_SCRIPTS := $(filter-out flow/sampler/floorplan.tcl flow/sampler/outline.tcl,$(wildcard flow/sampler/*.tcl)) \
-                           flow/scripts/clock_tree_prepare.tcl
+                           flow/scripts/clock_tree_prepare.tcl flow/scripts/spare_pool.tcl flow/scripts/spare_mix.tcl
 
 # The keep-out check reads the blocked corner of the compact lane
 export LANE_CORNER_WIDTH := $(shell sed -n 's/^export CORNER_BLOCKAGE_WIDTH *= *//p' flow/lane_compact/config.mk)

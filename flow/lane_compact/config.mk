@@ -38,6 +38,11 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spare cells after global placement, on the grid that the specification's spare cell section derives
+export SPARE_GRID = 5 4
+export SPARE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export SPARE_CHAINS = clk:0,1,2,3
+
 # Clock tree and timing repair behind it. The setup margin keeps room for the top's flat timing, which
 # times a gate's inputs that carry one signal as switching together and so reads a lane path later.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -51,5 +56,6 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lane_compact/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/lane_compact/macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/lane_compact/grid.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/lane/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/spare_pool.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_tree_repair.tcl

@@ -46,6 +46,12 @@ export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spare cells after global placement, on the grid that the specification's spare cell section derives.
+# A spare flip-flop joins the nearest chain and takes its clock, so those in the west strip shift on cfg_clk.
+export SPARE_GRID = 10 5
+export SPARE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export SPARE_CHAINS = clk:20,21 cfg_clk:22
+
 # Clock tree and timing repair behind it. The setup margin covers what routing and the clock trim take from
 # the top's paths after the repair at global route: 31 ps on the lanes' read data into the top's
 # configuration block when the repair kept none.
@@ -60,6 +66,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sampler/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/sampler_compact/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/sampler/grid.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/sampler/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/spare_pool.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sampler/global_route.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sampler/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/sampler/clock_tree_repair.tcl

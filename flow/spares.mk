@@ -1,0 +1,36 @@
+# Spare cells of the compact lane and the compact top
+
+SPARE_CHECKS := $(BUILD)/checks_spares
+
+# Spare check of a level's final database: $(call spare-check,level,database,folder,rewired spares)
+define spare-check
+	@mkdir -p $(3)
+	@echo "Spare check of $(1) on $(2)"
+	@CHECK_ODB=$(2) SPARES_USED='$(4)' $(call run-router,flow/scripts/check_spares.tcl,$(3)/$(1)_spares.txt) > /dev/null \
+	  || { cat $(3)/$(1)_spares.txt; echo "$@: FAIL (spares of $(1))"; exit 1; }
+	@grep -E '^(Spare|FAIL)' $(3)/$(1)_spares.txt
+endef
+
+.PHONY: spare-check-compact spare-check-fault
+spare-check-compact:
+	$(call require,$(lane_compact_BUILD)/final.odb $(sampler_compact_BUILD)/final.odb)
+	$(call spare-check,lane_compact,$(lane_compact_BUILD)/final.odb,$(SPARE_CHECKS))
+	$(call spare-check,sampler_compact,$(sampler_compact_BUILD)/final.odb,$(SPARE_CHECKS))
+	@echo "$@: PASS"
+
+# Show that an untied spare input and a missing spare fail the check
+spare-check-fault:
+	$(call require,$(lane_compact_BUILD)/final.odb)
+	@mkdir -p $(SPARE_CHECKS)/fault
+	@GOOD_ODB=$(lane_compact_BUILD)/final.odb BAD_ODB=$(SPARE_CHECKS)/fault/lane_bad.odb \
+	  $(call run-router,tests/cases/spares_bad_untied.tcl,$(SPARE_CHECKS)/fault/damage.log) > /dev/null
+	@echo "Spare check of the damaged lane, which must fail"
+	@! CHECK_ODB=$(SPARE_CHECKS)/fault/lane_bad.odb $(call run-router,flow/scripts/check_spares.tcl,$(SPARE_CHECKS)/fault/lane_bad_spares.txt) > /dev/null
+	@grep -q "FAIL: input A of spare spare_00_nand2_0 is not tied" $(SPARE_CHECKS)/fault/lane_bad_spares.txt \
+	  $(call or-fail,the untied input was not caught)
+	@grep -q "FAIL: spare spare_01_inv_1 is missing" $(SPARE_CHECKS)/fault/lane_bad_spares.txt \
+	  $(call or-fail,the missing spare was not caught)
+	@echo "$@: PASS (the damaged spare pool failed the check)"
+
+# The compact hierarchy's own checks include the spare pool
+verify-compact: spare-check-compact spare-check-fault
