@@ -10,7 +10,8 @@ all:
 include tools/tools.mk
 include flow/settings.mk
 include flow/stages.mk
-include flow/filter.mk flow/handoff.mk flow/lane.mk flow/sampler.mk flow/verify.mk flow/eco.mk flow/compact.mk
+include flow/filter.mk flow/handoff.mk flow/lane.mk flow/sampler.mk flow/verify.mk flow/eco.mk flow/compact.mk \
+        flow/range.mk flow/spares.mk flow/compact_eco.mk
 
 # Tests that run on every landing
 .PHONY: ci
