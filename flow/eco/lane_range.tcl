@@ -89,8 +89,9 @@ proc inverted {net} {
   error "ECO: no inverter on [$net getName]"
 }
 
-set texel "input_texel\[%d\]\$_DFF_P_"
-set format "input_format\[%d\]\$_DFF_P_"
+# Register names keep the escaped brackets of the netlist
+set texel {input_texel\[%d\]$_DFF_P_}
+set format {input_format\[%d\]$_DFF_P_}
 
 # Find the luma code bits 0 and 1 of the 12-bit path. The flops have only QN, so the gate of bit 0 is an
 # OAI22 that gives the bit itself and the gate of bit 1 an OA22 that gives its complement.
@@ -162,8 +163,8 @@ note [format "ECO: cluster %s, %.1f um from the code bit gate" $best [expr {$bes
 set tie_net [[[instance ${best}_tielo] findITerm L] getNet]
 
 # Take a spare off its tie and join its pins to the nets given
-set used {}
-set touched [list $tie_net]
+set ::used {}
+set ::touched [list $tie_net]
 proc rewire {name connections} {
   set inst [instance $name]
   $inst setDoNotTouch 0
@@ -181,6 +182,9 @@ proc rewire {name connections} {
   }
   $inst setDoNotTouch 1
   $::tie_net setDoNotTouch 1
+  if {[lsearch -exact $::used $name] >= 0} {
+    error "ECO: spare $name is used twice"
+  }
   lappend ::used $name
 }
 
@@ -204,13 +208,58 @@ set top_bit1 [new_net luma_fill_bit1]
 rewire ${best}_aoi22_0 [list A1 $high_aligned A2 $high_bit14 B1 $high_aligned_inverted B2 $low_bit8 Y $top_bit0]
 rewire ${best}_aoi22_1 [list A1 $high_aligned A2 $high_bit15 B1 $high_aligned_inverted B2 $low_bit9 Y $top_bit1]
 
-# Merge bit 0 into its code bit, then take every load of the old bit onto the new one
-set bit0_loads {}
-foreach iterm [$bit0_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend bit0_loads $iterm
+# Collect the nets that carry full range inverted (the flop and its buffers) and true (their inverters)
+set full_range_inverted_nets [list $full_range_inverted]
+set full_range_nets {}
+for {set index 0} {$index < [llength $full_range_inverted_nets]} {incr index} {
+  foreach iterm [[lindex $full_range_inverted_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|HB)} $master_name]} {
+      lappend full_range_inverted_nets [[$inst findITerm Y] getNet]
+    } elseif {[string match "INV*" $master_name]} {
+      lappend full_range_nets [[$inst findITerm Y] getNet]
+    }
   }
 }
+
+# Return the loads of a code bit that act in full range. A gate that ANDs the bit with narrow range (an AND2
+# with full range inverted, or a NOR2 of the complement with full range) reads 0 in full range, where alone
+# the new term can be 1, so it keeps the old bit and its path stays as it was.
+proc full_range_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set narrow 0
+    foreach other [$inst getITerms] {
+      if {$other eq $iterm || ![$other isInputSignal] || [$other getNet] eq "NULL"} {
+        continue
+      }
+      if {[string match "AND2*" $master_name] && [lsearch -exact $::full_range_inverted_nets [$other getNet]] >= 0} {
+        set narrow 1
+      }
+      if {[string match "NOR2*" $master_name] && [lsearch -exact $::full_range_nets [$other getNet]] >= 0} {
+        set narrow 1
+      }
+    }
+    if {$narrow} {
+      note "ECO: [$inst getName] ($master_name) acts in narrow range only and keeps [$net getName]"
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Merge bit 0 into its code bit, then take the full-range loads of the old bit onto the new one
+set bit0_loads [full_range_loads $bit0_net]
 set bit0_merged_inverted [new_net luma_code_bit0_inverted]
 set bit0_merged [new_net luma_code_bit0]
 rewire ${best}_aoi21_0 [list A1 $enable A2 $top_bit0 B $bit0_net Y $bit0_merged_inverted]
@@ -221,12 +270,7 @@ foreach iterm $bit0_loads {
 }
 
 # Merge bit 1, whose loads read its complement, so the AOI21 drives them directly
-set bit1_loads {}
-foreach iterm [$bit1_inverted_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend bit1_loads $iterm
-  }
-}
+set bit1_loads [full_range_loads $bit1_inverted_net]
 set bit1_old [new_net luma_code_bit1_old]
 set bit1_merged_inverted [new_net luma_code_bit1_inverted]
 rewire ${best}_inv_1 [list A $bit1_inverted_net Y $bit1_old]
@@ -236,7 +280,7 @@ foreach iterm $bit1_loads {
   $iterm connect $bit1_merged_inverted
 }
 note [format "ECO: moved %d loads of bit 0 and %d of bit 1 onto the merged bits" [llength $bit0_loads] [llength $bit1_loads]]
-foreach name $used {
+foreach name $::used {
   set location [[instance $name] getLocation]
   note [format "ECO: used %s %s at %.3f %.3f um" $name [[[instance $name] getMaster] getName] \
     [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
@@ -249,26 +293,17 @@ foreach inst [$block getInsts] {
 }
 
 # Route the touched nets again, first globally and then in detail, on M2 to M4 only, so that M5 and M6
-# stay as they were
-set touched [lsort -unique $touched]
-set upper_layers {}
-foreach net $touched {
+# stay as they were. The sign-off's frozen check compares those layers with the start.
+set ::touched [lsort -unique $::touched]
+set rerouted 0
+foreach net $::touched {
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia]} {
-      set layer [[$shape getTechLayer] getName]
-      if {[lsearch -exact {M5 M6} $layer] >= 0 && [lsearch -exact $upper_layers [$net getName]] < 0} {
-        lappend upper_layers [$net getName]
-      }
-    }
-  }
-  odb::dbWire_destroy $wire
 }
-note [format "ECO: %d nets touched, %d of them had wires on M5 or M6%s" [llength $touched] [llength $upper_layers] \
-  [expr {[llength $upper_layers] ? " ([join $upper_layers {, }])" : ""}]]
+note [format "ECO: %d nets touched, %d of them routed before" [llength $::touched] $rerouted]
 
 set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
 global_route -start_incremental
@@ -299,8 +334,8 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $start_places] - [llength [$block getInsts]]}]
 note [format "ECO: spares used %d, cells added 0, removed %d, resized %d, moved %d; nets routed again %d" \
-  [llength $used] $removed $resized $moved [llength $touched]]
-note "ECO: used spares [join $used { }]"
+  [llength $::used] $removed $resized $moved [llength $::touched]]
+note "ECO: used spares [join $::used { }]"
 close $record
 
 write_db $::env(ECO_ODB)
