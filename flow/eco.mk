@@ -58,11 +58,13 @@ $(LANE_ECO_BUILD)/final.odb $(LANE_ECO_BUILD)/final.def $(LANE_ECO_BUILD)/final.
 	$(foreach suffix,odb def v gds,cp $(LANE_ECO_RESULTS)/6_final.$(suffix) $(LANE_ECO_BUILD)/final.$(suffix).new$(newline))
 	$(foreach suffix,odb def v gds,mv $(LANE_ECO_BUILD)/final.$(suffix).new $(LANE_ECO_BUILD)/final.$(suffix)$(newline))
 
-# Routed timing of the revised lane with extracted parasitics, one session a corner, which write the
-# parasitics beside the final database
-$(LANE_ECO_BUILD)/final.spef: $(LANE_ECO_BUILD)/final_report.txt ;
-$(LANE_ECO_BUILD)/final_report.txt: $(LANE_ECO_BUILD)/final.odb flow/scripts/report_timing.tcl flow/scripts/report_clock_tree.tcl \
-                                    flow/eco/report_clamp.tcl $(LANE_ECO_SDC) $(LANE_SDC)
+# Extracted parasitics beside the revised lane's final database
+$(LANE_ECO_BUILD)/final.spef: $(LANE_ECO_BUILD)/final.odb flow/scripts/extract_parasitics.tcl
+	$(call extract-parasitics,$<,$@)
+
+# Routed timing of the revised lane with the extracted parasitics, one session a corner
+$(LANE_ECO_BUILD)/final_report.txt: $(LANE_ECO_BUILD)/final.odb $(LANE_ECO_BUILD)/final.spef flow/scripts/report_timing.tcl \
+                                    flow/scripts/report_clock_tree.tcl flow/eco/report_clamp.tcl $(LANE_ECO_SDC) $(LANE_SDC)
 	$(call run-corner-report,report_timing,$<,$(LANE_ECO_SDC),extracted,SS,$(LANE_LIBERTY),$(LANE_ECO_BUILD)/final_timing.SS)
 	$(call run-corner-report,report_timing,$<,$(LANE_ECO_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_ECO_BUILD)/final_timing.FF)
 	REPORT_ODB=$< REPORT_SDC=$(LANE_ECO_SDC) REPORT_CORNER=SS REPORT_LIBERTY='$(LANE_LIBERTY)' \

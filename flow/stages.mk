@@ -46,6 +46,13 @@ $(6)/$(1)_$(2).stamp: $(4) $(8) \
 $(call partition-view-files,$(1),$(6),$(2)): $(6)/$(1)_$(2).stamp ;
 endef
 
+# Extracted parasitics of a routed database, in a session of its own that alone writes them:
+# $(call extract-parasitics,database,parasitics)
+define extract-parasitics
+	EXTRACT_ODB=$(1) EXTRACT_SPEF=$(2).new FLOW_HOME=$(FLOW_HOME) $(call run-router,flow/scripts/extract_parasitics.tcl,$(2).log)
+	mv $(2).new $(2)
+endef
+
 # Router report at one corner, in a session of its own:
 # $(call run-corner-report,script,database,constraints,parasitics,corner,liberty,log)
 define run-corner-report
@@ -199,11 +206,13 @@ $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v $$($(1)
 	$$(foreach suffix,odb def v gds,cp $$($(1)_RESULTS)/6_final.$$(suffix) $$($(1)_BUILD)/final.$$(suffix).new$$(newline))
 	$$(foreach suffix,odb def v gds,mv $$($(1)_BUILD)/final.$$(suffix).new $$($(1)_BUILD)/final.$$(suffix)$$(newline))
 
-# Routed timing with extracted parasitics, one session a corner, with the overflow and the router's markers.
-# The sessions write the parasitics beside the final database.
-$$($(1)_BUILD)/final.spef: $$($(1)_BUILD)/final_report.txt ;
-$$($(1)_BUILD)/final_report.txt: $$($(1)_BUILD)/final.odb flow/scripts/report_timing.tcl flow/scripts/report_clock_tree.tcl $$($(2)_SDC) \
-                                 $$($(1)_VIEWS)
+# Extracted parasitics beside the final database
+$$($(1)_BUILD)/final.spef: $$($(1)_BUILD)/final.odb flow/scripts/extract_parasitics.tcl
+	$$(call extract-parasitics,$$<,$$@)
+
+# Routed timing with the extracted parasitics, one session a corner, with the overflow and the router's markers
+$$($(1)_BUILD)/final_report.txt: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.spef flow/scripts/report_timing.tcl \
+                                 flow/scripts/report_clock_tree.tcl $$($(2)_SDC) $$($(1)_VIEWS)
 	REPORT_ROUTE_LOG=$$($(1)_BUILD)/logs/asap7/$(1)/base/5_1_grt.log REPORT_DETAIL_LOG=$$($(1)_BUILD)/logs/asap7/$(1)/base/5_2_route.log \
 	$$(call run-corner-report,report_timing,$$<,$$($(2)_SDC),extracted,SS,$$($(2)_LIBERTY),$$($(1)_BUILD)/final_timing.SS)
 	$$(call run-corner-report,report_timing,$$<,$$($(2)_SDC),extracted,FF,$$($(2)_FAST_LIBERTY),$$($(1)_BUILD)/final_timing.FF)

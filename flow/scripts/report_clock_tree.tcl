@@ -9,11 +9,7 @@ read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
-  set spef [file rootname $::env(REPORT_ODB)].spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  read_spef [file rootname $::env(REPORT_ODB)].spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
