@@ -19,14 +19,15 @@ ci:
 	bash tests/ci.sh
 
 # Whole sign-off of every level from its final layout, partitions first: the closed design, the one with the
-# revised lane and the compact derivative, then the project's own checks on each. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-SIGNOFF_LEVELS := lane filter sampler lane_eco sampler_eco lane_compact sampler_compact
+# revised lane, the compact derivative and the compact design after its metal-only change, then the project's
+# own checks on each. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_LEVELS := lane filter sampler lane_eco sampler_eco lane_compact sampler_compact lane_compact_eco sampler_compact_eco
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final-lane final-filter final-sampler views-lane views-filter \
          eco-source synth-lane-eco final-lane-eco views-lane-eco final-sampler-eco \
-         final-lane_compact views-lane_compact final-sampler_compact
+         final-lane_compact views-lane_compact final-sampler_compact \
+         eco-range-source synth-lane_compact_eco final-lane_compact_eco views-lane_compact_eco final-sampler_compact_eco
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "Sign-off of $$level"; \
@@ -35,4 +36,5 @@ signoff: final-lane final-filter final-sampler views-lane views-filter \
 	$(MAKE) verify || status=1; \
 	$(MAKE) verify-eco || status=1; \
 	$(MAKE) verify-compact || status=1; \
+	$(MAKE) verify-compact-eco || status=1; \
 	exit $$status

@@ -17,18 +17,21 @@ $(LANE_COMPACT_ECO_BUILD)/synth.stamp: $(ECO_RANGE_SOURCE)/done FORCE
 $(LANE_COMPACT_ECO_BUILD)/synth.v: $(LANE_COMPACT_ECO_BUILD)/synth.stamp
 	$(call run-synthesis,lane,$(LANE_COMPACT_ECO_RTL),$(LANE_COMPACT_SDC),$(LANE_LIBERTY),$(LANE_LEF),$@,$(LANE_COMPACT_ECO_BUILD)/reports)
 
-# Spares rewired and the touched nets routed again on the compact lane's final database
+# Spares rewired and the touched nets routed on the compact lane's final database. The stamp leaves out the
+# parasitics, which follow from the database and carry the date of their extraction.
 $(LANE_COMPACT_ECO_BUILD)/eco.stamp: $(lane_compact_BUILD)/final_report.txt FORCE
-	$(call content-stamp,$@,$(lane_compact_BUILD)/final.odb $(lane_compact_BUILD)/final.spef flow/eco/lane_range.tcl $(LANE_COMPACT_SDC) $(LANE_COMPACT_SDC_SOURCES),$(ROUTER_VERSION) $(ECO_MIN_LAYER) $(ECO_MAX_LAYER))
+	$(call content-stamp,$@,$(lane_compact_BUILD)/final.odb flow/eco/lane_range.tcl $(LANE_COMPACT_SDC) $(LANE_COMPACT_SDC_SOURCES),$(ROUTER_VERSION) $(ECO_MIN_LAYER) $(ECO_MAX_LAYER))
 
-$(LANE_COMPACT_ECO_RESULTS)/6_1_fill.odb: $(LANE_COMPACT_ECO_BUILD)/eco.stamp
+$(LANE_COMPACT_ECO_BUILD)/eco.txt: $(LANE_COMPACT_ECO_RESULTS)/6_1_fill.odb ;
+$(LANE_COMPACT_ECO_RESULTS)/6_1_fill.odb: $(LANE_COMPACT_ECO_BUILD)/eco.stamp $(lane_compact_BUILD)/final.spef
 	rm -rf $(LANE_COMPACT_ECO_RESULTS) $(LANE_COMPACT_ECO_BUILD)/logs $(LANE_COMPACT_ECO_BUILD)/final.*
 	mkdir -p $(LANE_COMPACT_ECO_RESULTS)
 	ECO_START_ODB=$(lane_compact_BUILD)/final.odb ECO_START_SPEF=$(lane_compact_BUILD)/final.spef \
 	ECO_LIBERTY='$(LANE_LIBERTY)' ECO_SDC=$(LANE_COMPACT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	ECO_REPORT=$(LANE_COMPACT_ECO_BUILD)/eco.txt ECO_DRC_REPORT=$(LANE_COMPACT_ECO_BUILD)/eco_drc.rpt \
+	ECO_REPORT=$(LANE_COMPACT_ECO_BUILD)/eco.txt.new ECO_DRC_REPORT=$(LANE_COMPACT_ECO_BUILD)/eco_drc.rpt \
 	ECO_ODB=$@.new ECO_SDC_OUT=$(LANE_COMPACT_ECO_RESULTS)/6_1_fill.sdc ECO_MIN_LAYER=$(ECO_MIN_LAYER) ECO_MAX_LAYER=$(ECO_MAX_LAYER) \
 	$(call run-router,flow/eco/lane_range.tcl,$(LANE_COMPACT_ECO_BUILD)/eco.log)
+	mv $(LANE_COMPACT_ECO_BUILD)/eco.txt.new $(LANE_COMPACT_ECO_BUILD)/eco.txt
 	mv $@.new $@
 
 # Final database, DEF, netlist, parasitics and GDS of the changed lane, by the flow's last steps
@@ -37,11 +40,17 @@ $(LANE_COMPACT_ECO_BUILD)/final.gds &: $(LANE_COMPACT_ECO_RESULTS)/6_1_fill.odb
 	rm -f $(LANE_COMPACT_ECO_RESULTS)/6_final.*
 	cp $(LANE_COMPACT_ECO_RESULTS)/6_1_fill.sdc $(LANE_COMPACT_ECO_RESULTS)/6_final.sdc
 	$(lane_compact_eco_FLOW) do-6_report do-gds
-	$(foreach suffix,odb def v gds,cp $(LANE_COMPACT_ECO_RESULTS)/6_final.$(suffix) $(LANE_COMPACT_ECO_BUILD)/final.$(suffix)$(newline))
+	$(foreach suffix,odb def v gds,cp $(LANE_COMPACT_ECO_RESULTS)/6_final.$(suffix) $(LANE_COMPACT_ECO_BUILD)/final.$(suffix).new$(newline))
+	$(foreach suffix,odb def v gds,mv $(LANE_COMPACT_ECO_BUILD)/final.$(suffix).new $(LANE_COMPACT_ECO_BUILD)/final.$(suffix)$(newline))
 
-# Routed timing with extracted parasitics, one session a corner, the changed path and the ECO's figures
-$(LANE_COMPACT_ECO_BUILD)/final_report.txt: $(LANE_COMPACT_ECO_BUILD)/final.odb flow/scripts/report_timing.tcl \
-                                            flow/scripts/report_clock_tree.tcl flow/eco/report_range.tcl $(LANE_COMPACT_SDC)
+# Extracted parasitics beside the changed lane's final database
+$(LANE_COMPACT_ECO_BUILD)/final.spef: $(LANE_COMPACT_ECO_BUILD)/final.odb flow/scripts/extract_parasitics.tcl
+	$(call extract-parasitics,$<,$@)
+
+# Routed timing with the extracted parasitics, one session a corner, the changed path and the ECO's figures
+$(LANE_COMPACT_ECO_BUILD)/final_report.txt: $(LANE_COMPACT_ECO_BUILD)/final.odb $(LANE_COMPACT_ECO_BUILD)/final.spef \
+    flow/scripts/report_timing.tcl flow/scripts/report_clock_tree.tcl flow/eco/report_range.tcl \
+    $(LANE_COMPACT_SDC) $(LANE_COMPACT_SDC_SOURCES)
 	$(call run-corner-report,report_timing,$<,$(LANE_COMPACT_SDC),extracted,SS,$(LANE_LIBERTY),$(LANE_COMPACT_ECO_BUILD)/final_timing.SS)
 	$(call run-corner-report,report_timing,$<,$(LANE_COMPACT_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_COMPACT_ECO_BUILD)/final_timing.FF)
 	$(foreach corner,SS:LANE_LIBERTY FF:LANE_FAST_LIBERTY,\
@@ -52,7 +61,7 @@ $(LANE_COMPACT_ECO_BUILD)/final_report.txt: $(LANE_COMPACT_ECO_BUILD)/final.odb 
 	$(call run-corner-report,report_clock_tree,$<,$(LANE_COMPACT_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_COMPACT_ECO_BUILD)/final_tree.FF)
 	grep -h -E '^(Setup|Hold|Worst|Index|Arrival|Changed)[ :]' $(addprefix $(LANE_COMPACT_ECO_BUILD)/,final_timing.SS \
 	  final_timing.FF range_timing.SS range_timing.FF final_tree.SS final_tree.FF) > $@.new
-	grep -h -E '^(ECO: (spares|used spares|cluster|luma|moved|[0-9]+ nets)|Changed path before)' $(LANE_COMPACT_ECO_BUILD)/eco.txt >> $@.new
+	grep -h -E '^(ECO: (spares|used spares|cluster|luma|moved|[0-9]+ nets|.* narrow range)|Changed path before)' $(LANE_COMPACT_ECO_BUILD)/eco.txt >> $@.new
 	mv $@.new $@
 	cat $@
 
@@ -101,8 +110,8 @@ $(SAMPLER_COMPACT_ECO_BUILD)/final.gds $(SAMPLER_COMPACT_ECO_BUILD)/final.def &:
 	mv $(SAMPLER_COMPACT_ECO_BUILD)/final.gds.new $(SAMPLER_COMPACT_ECO_BUILD)/final.gds
 
 # The top's own database, netlist, parasitics and timing report are the compact top's
-$(foreach file,final.odb final.v final.spef final_report.txt,$(eval $(SAMPLER_COMPACT_ECO_BUILD)/$(file): $(sampler_compact_BUILD)/final_report.txt ; \
-  mkdir -p $$(@D) && cp $(sampler_compact_BUILD)/$(file) $$@.new && mv $$@.new $$@))
+$(foreach file,final.odb final.v final.spef final_report.txt,$(eval $(SAMPLER_COMPACT_ECO_BUILD)/$(file): $(sampler_compact_BUILD)/$(file) ; \
+  mkdir -p $$(@D) && cp $$< $$@.new && mv $$@.new $$@))
 
 runs/sampler_compact_eco/routed.png: $(SAMPLER_COMPACT_ECO_BUILD)/final.def flow/scripts/picture.tcl
 	mkdir -p $(dir $@)
