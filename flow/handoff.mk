@@ -5,14 +5,15 @@ HANDOFF_LOGS := $(BUILD)/handoff_logs
 # Folder of the final layouts to hand off. Given as an absolute path, it matches no rule of the flow, so the
 # layouts are taken as they stand instead of being brought up to date first.
 HANDOFF_BUILD := $(BUILD)
-HANDOFF_SETS := closed revised compact
+HANDOFF_SETS := closed revised compact compact_eco
 HANDOFF_LEVELS := lane filter sampler
 HANDOFF_PARTITIONS := lane filter
 HANDOFF_TOP := sampler
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# Build folder of each design: the closed one, the revised one with the lane's ECO, and the compact derivative
+# Build folder of each design: the closed one, the revised one with the lane's ECO, the compact derivative and
+# the compact design after its metal-only change
 HANDOFF_FOLDER_closed_lane := lane
 HANDOFF_FOLDER_closed_filter := filter
 HANDOFF_FOLDER_closed_sampler := sampler
@@ -22,8 +23,11 @@ HANDOFF_FOLDER_revised_sampler := sampler_eco
 HANDOFF_FOLDER_compact_lane := lane_compact
 HANDOFF_FOLDER_compact_filter := filter
 HANDOFF_FOLDER_compact_sampler := sampler_compact
+HANDOFF_FOLDER_compact_eco_lane := lane_compact_eco
+HANDOFF_FOLDER_compact_eco_filter := filter
+HANDOFF_FOLDER_compact_eco_sampler := sampler_compact_eco
 handoff-source = $(HANDOFF_BUILD)/$(HANDOFF_FOLDER_$(1)_$(2))
-handoff-constraints = constraints/$(if $(filter revised_lane compact_lane,$(1)_$(2)),lane_eco,$(2)).sdc
+handoff-constraints = constraints/$(if $(filter revised_lane compact_lane compact_eco_lane,$(1)_$(2)),lane_eco,$(2)).sdc
 
 # Cell Liberty of each corner, and the SRAMs' typical view in the lane
 HANDOFF_LIBERTY_slow := $(SLOW_LIBERTY)
@@ -51,7 +55,8 @@ top-view = $(call handoff-view,sampler,$(1),$(2),$(4),\
 $(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler,$(HANDOFF_BUILD)/lane,sampler))\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_eco,$(HANDOFF_BUILD)/lane_eco,sampler_eco))\
-  $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact,$(HANDOFF_BUILD)/lane_compact,sampler_compact)))
+  $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact,$(HANDOFF_BUILD)/lane_compact,sampler_compact))\
+  $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact_eco,$(HANDOFF_BUILD)/lane_compact_eco,sampler_compact_eco)))
 
 # Partition views of layouts taken as they stand, made from the final database where one is missing or older.
 # The flow's own rules cover the build folder. The compact lane's copy of the closed lane's constraints is
@@ -61,8 +66,9 @@ $(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane,lane,))\
   $(eval $(call handoff-view,filter,$(corner),$(HANDOFF_BUILD)/filter,filter,))\
   $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_eco,lane_eco,))\
-  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_compact,lane_compact,$(HANDOFF_BUILD)/lane_compact/views/lane.sdc)))
-$(HANDOFF_BUILD)/lane_compact/views/lane.sdc:
+  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_compact,lane_compact,$(HANDOFF_BUILD)/lane_compact/views/lane.sdc))\
+  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_compact_eco,lane_compact_eco,$(HANDOFF_BUILD)/lane_compact_eco/views/lane.sdc)))
+$(HANDOFF_BUILD)/lane_compact/views/lane.sdc $(HANDOFF_BUILD)/lane_compact_eco/views/lane.sdc:
 	mkdir -p $(@D)
 	cp constraints/lane.sdc $@.new
 	mv $@.new $@
@@ -135,12 +141,16 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,closed,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,revised,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,compact,$(level))))
+$(foreach level,lane sampler,$(eval $(call handoff-level,compact_eco,$(level))))
 
 # The revised and compact designs carry the closed filter
 $(HANDOFF)/revised/filter/%: $(HANDOFF)/closed/filter/%
 	$(handoff-copy)
 
 $(HANDOFF)/compact/filter/%: $(HANDOFF)/closed/filter/%
+	$(handoff-copy)
+
+$(HANDOFF)/compact_eco/filter/%: $(HANDOFF)/closed/filter/%
 	$(handoff-copy)
 
 # Files of a set, below its folder
@@ -207,18 +217,21 @@ endef
 
 # Views that a chip team takes of each design. The closed lane's budgets, which the top was built for, are
 # timed against every lane.
-HANDOFF_BUDGET_FOLDERS := $(addprefix $(HANDOFF_BUILD)/,lane lane_eco lane_compact)
+HANDOFF_BUDGET_FOLDERS := $(addprefix $(HANDOFF_BUILD)/,lane lane_eco lane_compact lane_compact_eco)
 .PHONY: handoff handoff-check handoff-fault handoff-budget handoff-budget-fault
 handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/final.v) $(HANDOFF_BUDGET_FOLDERS:%=%/final.spef)
 	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF)/%))
 	$(call handoff-read,$(HANDOFF)/closed,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/closed)
 	$(call handoff-read,$(HANDOFF)/revised,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/revised)
 	$(call handoff-read,$(HANDOFF)/compact,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/compact)
+	$(call handoff-read,$(HANDOFF)/compact_eco,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/compact_eco)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane,$(HANDOFF_LOGS)/budget/closed_lane)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/closed_lane_eco)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_compact,$(HANDOFF_LOGS)/budget/closed_lane_compact)
+	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_compact_eco,$(HANDOFF_LOGS)/budget/closed_lane_compact_eco)
 	$(call handoff-budget-run,$(HANDOFF)/revised,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/revised_lane_eco)
 	$(call handoff-budget-run,$(HANDOFF)/compact,lane,$(HANDOFF_BUILD)/lane_compact,$(HANDOFF_LOGS)/budget/compact_lane_compact)
+	$(call handoff-budget-run,$(HANDOFF)/compact_eco,lane,$(HANDOFF_BUILD)/lane_compact_eco,$(HANDOFF_LOGS)/budget/compact_eco_lane_compact_eco)
 	@echo "$@: PASS"
 
 # Check a hand-off folder without building it
