@@ -18,11 +18,19 @@ spare-check-compact:
 	$(call spare-check,sampler_compact,$(sampler_compact_BUILD)/final.odb,$(SPARE_CHECKS))
 	@echo "$@: PASS"
 
-# Show that an untied spare input and a missing spare fail the check
+# Spare check of the placed compact lane, which CI runs
+.PHONY: spare-check-placed
+spare-check-placed:
+	$(call require,$(lane_compact_BUILD)/placed.odb)
+	$(call spare-check,lane_compact_placed,$(lane_compact_BUILD)/placed.odb,$(SPARE_CHECKS))
+	@echo "$@: PASS"
+
+# Show that an untied spare input and a missing spare fail the check, on the final or the named database
+SPARE_FAULT_ODB ?= $(lane_compact_BUILD)/final.odb
 spare-check-fault:
-	$(call require,$(lane_compact_BUILD)/final.odb)
+	$(call require,$(SPARE_FAULT_ODB))
 	@mkdir -p $(SPARE_CHECKS)/fault
-	@GOOD_ODB=$(lane_compact_BUILD)/final.odb BAD_ODB=$(SPARE_CHECKS)/fault/lane_bad.odb \
+	@GOOD_ODB=$(SPARE_FAULT_ODB) BAD_ODB=$(SPARE_CHECKS)/fault/lane_bad.odb \
 	  $(call run-router,tests/cases/spares_bad_untied.tcl,$(SPARE_CHECKS)/fault/damage.log) > /dev/null
 	@echo "Spare check of the damaged lane, which must fail"
 	@! CHECK_ODB=$(SPARE_CHECKS)/fault/lane_bad.odb $(call run-router,flow/scripts/check_spares.tcl,$(SPARE_CHECKS)/fault/lane_bad_spares.txt) > /dev/null

@@ -68,10 +68,12 @@ signoff_step early-filter signoff/filter.toml --early build/filter/synth.v --out
 step synth-sampler make synth-sampler placed-views
 signoff_step early-sampler signoff/sampler.toml --early build/sampler/synth.v -D views=placed_views --out "$out/early-sampler"
 
-# Compact derivative: the lane's placement with its floorplan check, shown failing on a damaged copy, and the
-# constraints of both levels before routing
+# Compact derivative: the lane's placement with its floorplan check and its spare pool, each shown failing on a
+# damaged copy, and the constraints of both levels before routing
 step place-lane_compact make place-lane_compact
 step check-floorplan-fault-lane_compact make check-floorplan-fault-lane_compact
+step spares-lane_compact make spare-check-placed
+step spares-fault-lane_compact make spare-check-fault SPARE_FAULT_ODB=build/lane_compact/placed.odb
 signoff_step early-lane_compact signoff/lane_compact.toml --early build/lane_compact/placed.def --out "$out/early-lane_compact"
 step synth-sampler_compact make synth-sampler_compact placed-views-lane_compact
 signoff_step early-sampler_compact signoff/sampler_compact.toml --early build/sampler_compact/synth.v -D views=placed_views \

@@ -116,8 +116,10 @@ dict for {cluster members} $clusters {
         fail "spare $name is missing"
         continue
       }
-      if {[[$inst getMaster] getName] ne $master_name} {
-        fail "spare $name is [[$inst getMaster] getName], not $master_name"
+      # Repair may size or swap the threshold of a spare flop, which is not dont_touch, but not its kind
+      set found_master [[$inst getMaster] getName]
+      if {$kind eq "flop" ? ![string match "SDFH*" $found_master] : $found_master ne $master_name} {
+        fail "spare $name is $found_master, not $master_name"
       }
       if {![$inst isPlaced]} {
         fail "spare $name is not placed"
