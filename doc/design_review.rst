@@ -328,3 +328,92 @@ filter channel with the clock chains in it and a 30.564 um blocked corner.
      - The bump rows are centred on the die, VDD at 11.07 to 140.67 um and
        VSS at 32.67 to 119.07 um, by ``flow/scripts/bumps.py``.
      - ``ir`` in the sign-off of ``sampler_compact``
+
+Review of the spare pool and the full-range luma fix
+----------------------------------------------------
+
+The spare pool of the compact design and the luma fix that it was to serve
+were read before the first placement with spares by an engineer with no part
+in either, on the requirements, the specification and the interface
+document alone. The findings F1 to F6 below changed the specification, the
+interface document, the ECO script or the sign-off configuration as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - The change puts an x1 AOI21 and an x1 inverter, with up to 18 um of
+       wire each way, between the driver of luma code bit 0 and its adder
+       loads, and adds loads to the format bits, which select the unpack of
+       every channel. The stage has no stated reserve, so a path at the
+       repair's 30 ps margin would end at about -8 ps, and a metal-only
+       change can neither size nor buffer it.
+     - The reserve was measured on the compact lane with its pool before
+       the change: +73.7 ps through the code bits and the format bits at
+       the slow corner. The ECO keeps every load that acts only in narrow
+       range (an AND with narrow range) on the old code bits, so the stage's
+       critical narrow-range path keeps its driver, and only the full-range
+       loads move. No constraint was added to the compact lane.
+     - the ECO record (changed path before and after at both corners);
+       ``timing`` of ``lane_compact_eco``; ``make verify-compact-eco``
+       (flat timing, joint-input timing on and off)
+   * - F2
+     - medium
+     - Base layers compare cells and fill alone, so a route that moved a
+       neighbour's M5 segment or added a V4 would pass. Limiting the
+       detailed router to M4 takes every net that reaches M5 or M6 down to
+       M4.
+     - ``lane_compact_eco`` freezes V4, M5, V5 and M6. The global route of
+       the change is held to M2 to M4 and the detailed router gets no layer
+       limit. A net that only gains a spare input keeps its wiring and gets
+       a branch, and only the nets that lose loads are routed again. Fill
+       stays in place.
+     - ``frozen`` of ``lane_compact_eco`` (layers, base layers, clock tree)
+   * - F3
+     - medium
+     - A cluster that moves into the west strip would stitch a ``clk``
+       spare flip-flop into the ``cfg_clk`` chain, mixing clocks, and a
+       register fix in the register block would need a ``cfg_clk`` spare.
+     - A spare flip-flop joins the nearest link of a chain and takes that
+       chain's clock. In the layout every cluster's nearest link is on
+       ``clk``, since the register block's ``clk`` shadow registers stand
+       in the west strip too, so the pool holds no ``cfg_clk`` flip-flop.
+       That is stated in the specification and left open.
+     - the floorplan check's chains; ``make verify-compact`` (scan shift
+       through every chain); ``timing`` of ``sampler_compact`` in ``shift``
+   * - F4
+     - low
+     - The pool was sized for a 20 um reach, but the top's 10 x 5 grid
+       leaves cells up to 30 um from a cluster.
+     - The specification states a 30 um reach for the top, about 29 ps for
+       an x1 inverter, and the spare check measures the largest distance.
+     - the spare check of ``make verify-compact`` (29.2 um at the top,
+       21.1 um in the lane)
+   * - F5
+     - low
+     - 10-bit full-range white sets the flags after the change and not
+       before, while ``ID`` reads the same in every design, so a driver
+       cannot tell which widening a part has.
+     - The interface document names the design that carries each change,
+       states that ``ID`` does not tell the widenings apart, and gives the
+       test that does (one 10-bit full-range white texel, then
+       ``STATUS``).
+     - ``lane:clamp`` of ``lane_compact_eco`` (flags of each texel alone,
+       10-bit full-range white flagged); no sampler run converts that texel
+       alone, which is left open
+   * - F6
+     - low
+     - Both documents said that white sets the flags because the range
+       factors are rounded up, which holds for narrow Y only. The
+       full-range factor times 4095 is 2^28 - 16, and white reaches 2^20
+       through the rounding term.
+     - The interface document and the known limits give each cause where
+       it applies.
+     - the white vectors of ``lane:clamp`` and ``sampler:formats``

@@ -274,12 +274,17 @@ range ``0 <= r[i] < 2^20``) sets the sticky out-of-range flag of that lane and
 channel in ``STATUS``. A flag is set once for each valid texel, at the edge
 that moves the texel from the matrix result register into the index stage, so
 a stalled texel or a bubble sets nothing more. Note that nominal white sets
-the flags: narrow-range Y = 940 (10-bit) or 3760 (12-bit) gives
-``r[i] = 2^20 + 16`` and 12-bit full-range white gives ``r[i] = 2^20``, because
-the range factors are rounded up. 10-bit full-range white (Y = 1023, Cb = Cr =
-512) gives ``r[i] = 2^20`` and sets the flags too in the compact design after
-its metal-only change, and gives ``r[i] = 2^20 - 768`` and sets none in the
-other designs.
+the flags. Narrow-range Y = 940 (10-bit) or 3760 (12-bit) gives
+``r[i] = 2^20 + 16``, because the narrow Y factor is rounded up. 12-bit
+full-range white gives exactly ``r[i] = 2^20``, which the rule counts as out of
+range. 10-bit full-range white (Y = 1023, Cb = Cr = 512) gives ``r[i] = 2^20``
+and sets the flags too in the compact design after its metal-only change, and
+gives ``r[i] = 2^20 - 768`` and sets none in the other designs.
+
+``ID`` reads the same value in every design and does not tell the two 10-bit
+widenings apart. To find out which one a part carries, clear ``STATUS``,
+convert one 10-bit full-range texel with Y = 1023 and Cb = Cr = 512, and read
+``STATUS``: its flags are set only by the design with the luma fix.
 
 Segment index
 ~~~~~~~~~~~~~
@@ -317,7 +322,10 @@ at ``X = 2^20 - 1``. The clamp adds no stage, so the lane latency stays 14
 edges and texel-in to pixel-out stays 23. The revised lane keeps the closed
 lane's registers, ports, port timing and latency, and ``ID`` reads the same in
 both. The closed lane is the database before the change, kept so that it can
-be rebuilt and compared.
+be rebuilt and compared. The compact design carries the clamp too, and the
+compact design after its metal-only change, the one that a new chip
+floorplan integrates, carries the clamp and the luma fix of the unpack and
+range expansion section.
 
 The 64 segments of each curve are log-spaced: four equal segments in each
 octave from 1/2 down to 2^-15, and four segments of 8 codes each below 2^-15.

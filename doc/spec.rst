@@ -707,7 +707,7 @@ Spare cells
 
 The compact lane and the compact top carry a pool of spare cells, so that a
 fix found after tape-out can be made by changing metal and vias alone. Spare
-cells are implementation cells, as well taps and fill are: they serve no
+cells are implementation cells, as well taps and fill are. They serve no
 function at release, the RTL does not hold them, and every cell count of this
 specification and of the run records gives them apart from the design's own
 cells. The filter is reused as closed and carries no spares, because its
@@ -717,12 +717,13 @@ need its own masks in any case.
 The pool is sized from the changes that it must serve:
 
 * The widening of 10-bit full-range luma (see the interface document,
-  section "Unpack and range expansion"). Made from spares on the synthesized lane, it
-  takes 7 cells: a NOR2 that decodes 10-bit full range, two AOI22 that select
-  the container's two top code bits by alignment, and two AOI21 with two
-  inverters that merge them into the existing code bits 1 and 0, since one
-  of these reaches the adders inverted. The RTL form is two 2:1
-  multiplexers, one shared AND and two OR terms.
+  section "Unpack and range expansion"). Its RTL form is two 2:1
+  multiplexers, one shared AND and two OR terms, and synthesis of the unpack
+  alone grows by 7 cells (608 to 615). Made from spares on the routed lane,
+  it takes 7 cells: a NOR2 that decodes 10-bit full range, two AOI22 that
+  select the container's two top code bits by alignment, and two AOI21 with
+  two inverters that merge them into the existing code bits 1 and 0, of
+  which bit 1 reaches the adders inverted.
 * A small state-machine or register fix, taken as two flip-flops with
   about six gates (a 2-bit count or a flag with its set and clear).
 * The reach of an ECO wire. A spare drives its new wires on M2 to M4, since
@@ -731,6 +732,8 @@ The pool is sized from the changes that it must serve:
   ohm and 0.15 fF, M4 20 ohm and 0.19 fF), 20 um of wire adds about 3.8 fF,
   which costs an x1 LVT inverter about 19 ps, and under 2 ps of wire delay.
   A 20 um reach keeps an ECO gate within a few percent of the 941 ps cycle.
+  The top, whose own cells stand only in its strips and around the filter,
+  takes a 30 um reach, which costs such an inverter about 29 ps.
 
 Each cluster holds the first change whole and one flip-flop of the second,
 so that two neighbouring clusters serve the register fix:
@@ -787,7 +790,8 @@ gates, the tie cells and their nets are set dont_touch, so that repair
 neither sizes nor removes them. The ``TIEHI`` cell is a spare source of a
 constant one. The spare flip-flop is a scan flip-flop like every other. Its
 D input is tied low, its clock pin is on the core clock ahead of the tree,
-and it is stitched into the scan chain nearest to it. It is not dont_touch,
+and it is stitched into the nearest link of a chain, whose clock it takes,
+so that no chain mixes clocks. It is not dont_touch,
 because a dont_touch flip-flop stops the tree builder. A register fix then
 rewires D and QN alone, and the chains and the tree stay whole.
 
@@ -815,11 +819,31 @@ placement then legalizes the cluster's cells around its position.
 
 The top's grid is coarser because its own cells stand only in the strips
 and around the filter, where a point that falls inside a lane moves to. The
-number of clusters that survive, their cells by type, the largest distance
-from a standard cell to its nearest cluster and the area against the
-outline's free space are counted on the placed layouts and given in the run
-record of the spare pool. The compact lane's outline, pins and blocked
-corner, and the top's floorplan, stay as released in 1.1.
+spare check of ``make verify-compact`` counts the pool on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Spare area against free row space
+     - Largest distance from a cell to a cluster
+   * - compact lane
+     - 18 of 20 grid points
+     - 288
+     - 33.33 um² of 2,099.4 um² (1.59%)
+     - 21.1 um
+   * - compact top
+     - 27 of 50 grid points
+     - 432
+     - 50.72 um² of 9,497.1 um² (0.53%)
+     - 29.2 um
+
+Every spare flip-flop of the top joined a chain on ``clk``, since the
+register block's shadow registers on ``clk`` stand in the west strip too, so
+the pool holds no spare flip-flop on ``cfg_clk``. The compact lane's outline,
+pins and blocked corner, and the top's floorplan, stay as released in 1.1.
 
 Known limits
 ------------
@@ -864,8 +888,10 @@ white exactly. In every design the Cb and Cr codes keep the zero widening,
 which holds code 512 at exactly 0 but scales by 1/1023.75, so codes 0 and
 1023 lie 1.5 12-bit codes from their BT.2100 values.
 
-Nominal white sets the out-of-range flags, since the range factors are
-rounded up. In the compact design after its metal-only change this holds for
-10-bit full-range white too, which reaches R' = 1.0 exactly. In the other
-designs 10-bit full-range white stays below 1.0 and sets no flag.
+Nominal white sets the out-of-range flags. Narrow-range white reaches
+``r = 2^20 + 16`` because the narrow Y factor is rounded up, and full-range
+white reaches exactly ``2^20`` (R' = 1.0), which counts as out of range. In
+the compact design after its metal-only change this holds for 10-bit
+full-range white too. In the other designs 10-bit full-range white stays
+below 1.0 and sets no flag.
 
