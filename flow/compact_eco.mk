@@ -84,6 +84,12 @@ runs/lane_compact_eco/routed.png: $(LANE_COMPACT_ECO_BUILD)/final.def flow/scrip
 	openroad -no_splash -exit flow/scripts/picture.tcl
 	mv $@.new.png $@
 
+# The rewired spares with the wires of their nets, framed 4 um beyond them
+runs/lane_compact_eco/spares.png: $(LANE_COMPACT_ECO_BUILD)/final.def $(LANE_COMPACT_ECO_BUILD)/eco.txt flow/scripts/picture_spares.tcl
+	$(call spare-picture,$<,$(LANE_COMPACT_LEF),$@,PICTURE_USED='$(compact_eco_used_spares)' PICTURE_AREA=auto)
+
+spare-pictures: runs/lane_compact_eco/spares.png
+
 .PHONY: synth-lane_compact_eco final-lane_compact_eco views-lane_compact_eco
 synth-lane_compact_eco: $(LANE_COMPACT_ECO_BUILD)/synth.v
 final-lane_compact_eco: $(LANE_COMPACT_ECO_BUILD)/final_report.txt $(LANE_COMPACT_ECO_BUILD)/lef_check.txt \

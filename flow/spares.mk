@@ -42,3 +42,21 @@ spare-check-fault:
 
 # The compact hierarchy's own checks include the spare pool
 verify-compact: spare-check-compact spare-check-fault
+
+# Pictures of the spare clusters in the placed compact lane and top, and of the spares that the metal-only
+# change rewired, with the wires of their nets, around their cluster
+define spare-picture
+	mkdir -p $(dir $(3))
+	PICTURE_DEF=$(1) PICTURE_LEF='$(2)' PICTURE_PNG=$(3).new.png $(4) QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/scripts/picture_spares.tcl
+	mv $(3).new.png $(3)
+endef
+
+runs/lane_compact/spares.png: $(lane_compact_BUILD)/placed.def flow/scripts/picture_spares.tcl
+	$(call spare-picture,$<,$(LANE_COMPACT_LEF),$@)
+
+runs/sampler_compact/spares.png: $(sampler_compact_BUILD)/placed.def flow/scripts/picture_spares.tcl
+	$(call spare-picture,$<,$(SAMPLER_COMPACT_LEF),$@)
+
+.PHONY: spare-pictures
+spare-pictures: runs/lane_compact/spares.png runs/sampler_compact/spares.png

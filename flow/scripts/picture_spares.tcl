@@ -32,13 +32,30 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# Frame the rewired spares, 12 um beyond them, where the area is automatic
+set area ""
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) eq "auto"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach name $used {
+    set box [[$block findInst $name] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set margin [expr {12 * $dbu}]
+  set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] {expr {$value / double($dbu)}}]
+}
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && ![string match "spare_*" [$inst getName]]} {
     odb::dbInst_destroy $inst
   }
 }
-if {[info exists ::env(PICTURE_AREA)]} {
-  save_image -area $::env(PICTURE_AREA) -resolution 0.02 $::env(PICTURE_PNG)
+if {$area ne ""} {
+  save_image -area $area -resolution 0.02 $::env(PICTURE_PNG)
 } else {
   save_image -resolution 0.1 $::env(PICTURE_PNG)
 }
