@@ -292,26 +292,37 @@ foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# Route the touched nets again, first globally and then in detail, on M2 to M4 only, so that M5 and M6
-# stay as they were. The sign-off's frozen check compares those layers with the start.
+# Route the changes, first globally on M2 to M4 only and then in detail within those guides, so that M5
+# and M6 stay as they were. A net that only gains a spare input keeps its wiring, and the router adds the
+# branch, because routing it afresh would move its segments on M5 and M6. The nets that lose loads are
+# routed again, and the new nets for the first time. The detailed router gets no layer limits, since with
+# them it takes every net that reaches M5 or M6 down to M4. The sign-off's frozen check compares M5, M6 and
+# their cuts with the start.
 set ::touched [lsort -unique $::touched]
+set shrunk [list $tie_net $bit0_net $bit1_inverted_net]
 set rerouted 0
+set extended 0
+set created 0
 foreach net $::touched {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire eq "NULL"} {
+    incr created
+  } elseif {[lsearch -exact $shrunk $net] >= 0} {
     odb::dbWire_destroy $wire
     incr rerouted
+  } else {
+    incr extended
   }
 }
-note [format "ECO: %d nets touched, %d of them routed before" [llength $::touched] $rerouted]
+note [format "ECO: %d nets touched: %d new, %d routed again after losing loads, %d extended by a branch" \
+  [llength $::touched] $created $rerouted $extended]
 
 set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 code_slack "after the global route, estimated" [list [get_nets luma_code_bit0] [get_nets luma_code_bit1_inverted]]
-detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
-  -droute_end_iter 64 -verbose 0 -output_drc $::env(ECO_DRC_REPORT)
+detailed_route -droute_end_iter 64 -verbose 0 -output_drc $::env(ECO_DRC_REPORT)
 global_connect
 
 # Compare the placement with the start's
@@ -333,7 +344,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $start_places] - [llength [$block getInsts]]}]
-note [format "ECO: spares used %d, cells added 0, removed %d, resized %d, moved %d; nets routed again %d" \
+note [format "ECO: spares used %d, cells added 0, removed %d, resized %d, moved %d; nets with new wiring %d" \
   [llength $::used] $removed $resized $moved [llength $::touched]]
 note "ECO: used spares [join $::used { }]"
 close $record
