@@ -119,12 +119,6 @@ $(SAMPLER_COMPACT_ECO_BUILD)/final.gds $(SAMPLER_COMPACT_ECO_BUILD)/final.def &:
 $(foreach file,final.odb final.v final.spef final_report.txt,$(eval $(SAMPLER_COMPACT_ECO_BUILD)/$(file): $(sampler_compact_BUILD)/$(file) ; \
   mkdir -p $$(@D) && cp $$< $$@.new && mv $$@.new $$@))
 
-runs/sampler_compact_eco/routed.png: $(SAMPLER_COMPACT_ECO_BUILD)/final.def flow/scripts/picture.tcl
-	mkdir -p $(dir $@)
-	PICTURE_DEF=$< PICTURE_LEF='$(SAMPLER_COMPACT_LEF)' PICTURE_PNG=$@.new.png QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit flow/scripts/picture.tcl
-	mv $@.new.png $@
-
 .PHONY: final-sampler_compact_eco
 final-sampler_compact_eco: $(SAMPLER_COMPACT_ECO_BUILD)/final.gds \
                            $(foreach file,final.odb final.v final.spef final_report.txt,$(SAMPLER_COMPACT_ECO_BUILD)/$(file))
