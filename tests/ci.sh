@@ -79,13 +79,13 @@ step synth-sampler_compact make synth-sampler_compact placed-views-lane_compact
 signoff_step early-sampler_compact signoff/sampler_compact.toml --early build/sampler_compact/synth.v -D views=placed_views \
   --out "$out/early-sampler_compact"
 
-# Full-range luma fix: its patched copy, the model checks, and the benches and mutants of the compact lane and top
-# after the metal-only change
+# Full-range luma fix: its patched copy, the model checks, and the benches and mutants of the compact lane after
+# the metal-only change. The compact top's benches take about two and a half more minutes, which CI has no room
+# for, so only the whole sign-off runs them.
 step eco-range-source make eco-range-source
 step model-eco-range python3 build/eco_range/src/model/test_model.py
-for level in lane_compact_eco sampler_compact_eco; do
-  signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/function-$level"
-done
+signoff_step function-lane_compact_eco signoff/lane_compact_eco.toml --only lock,design,bench,coverage,mutants \
+  --out "$out/function-lane_compact_eco"
 
 # Bump tables of both tops, as their generator writes them
 step bumps bash -c 'python3 flow/scripts/bumps.py 344.52 172.26 --output build/ci/sampler_power.toml \
