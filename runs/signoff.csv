@@ -30,18 +30,32 @@ lane,timed_endpoints,10920
 lane,wire_length_um,98359.1
 lane_compact,bench_cycles,2066
 lane_compact,bench_latency_cycles,14
-lane_compact,cell_area_um2,2796.62
+lane_compact,cell_area_um2,2830.31
 lane_compact,core_area_um2,6563.8
 lane_compact,die_area_um2,6932.62
 lane_compact,excepted_endpoints,21
 lane_compact,exceptions,3
-lane_compact,hold_slack_ns,0.009327
+lane_compact,hold_slack_ns,0.010154
 lane_compact,period_ns,0.941
-lane_compact,power_mw,23.8663
-lane_compact,setup_slack_ns,0.052987
+lane_compact,power_mw,23.8676
+lane_compact,setup_slack_ns,0.050148
 lane_compact,synth_cells,16913
-lane_compact,timed_endpoints,10920
-lane_compact,wire_length_um,105252
+lane_compact,timed_endpoints,10956
+lane_compact,wire_length_um,104698
+lane_compact_eco,bench_cycles,2066
+lane_compact_eco,bench_latency_cycles,14
+lane_compact_eco,cell_area_um2,2830.31
+lane_compact_eco,core_area_um2,6563.8
+lane_compact_eco,die_area_um2,6932.62
+lane_compact_eco,excepted_endpoints,21
+lane_compact_eco,exceptions,3
+lane_compact_eco,hold_slack_ns,0.010154
+lane_compact_eco,period_ns,0.941
+lane_compact_eco,power_mw,23.8783
+lane_compact_eco,setup_slack_ns,0.040876
+lane_compact_eco,synth_cells,17160
+lane_compact_eco,timed_endpoints,10956
+lane_compact_eco,wire_length_um,104859
 lane_eco,bench_cycles,2066
 lane_eco,bench_latency_cycles,14
 lane_eco,cell_area_um2,2772.24
@@ -79,19 +93,37 @@ sampler_compact,bench_latency_cycles,23
 sampler_compact,bench_pixels_per_cycle,1
 sampler_compact,bench_workload_end_ns,20746.3
 sampler_compact,bench_workload_start_ns,16865.9
-sampler_compact,cell_area_um2,1435.15
+sampler_compact,cell_area_um2,1590.52
 sampler_compact,core_area_um2,45559.6
 sampler_compact,die_area_um2,46050.1
 sampler_compact,excepted_endpoints,304
 sampler_compact,exceptions,11
-sampler_compact,hold_slack_ns,0.002661
+sampler_compact,hold_slack_ns,0.00942
 sampler_compact,max_delays_ns,15.941
 sampler_compact,period_ns,0.941
-sampler_compact,power_mw,104.831
-sampler_compact,setup_slack_ns,0.036762
-sampler_compact,synth_cells,3825
-sampler_compact,timed_endpoints,8216
-sampler_compact,wire_length_um,190771
+sampler_compact,power_mw,105.128
+sampler_compact,setup_slack_ns,0.032015
+sampler_compact,synth_cells,3817
+sampler_compact,timed_endpoints,8270
+sampler_compact,wire_length_um,198841
+sampler_compact_eco,bench_cycles,22087
+sampler_compact_eco,bench_latency_cycles,23
+sampler_compact_eco,bench_pixels_per_cycle,1
+sampler_compact_eco,bench_workload_end_ns,20746.3
+sampler_compact_eco,bench_workload_start_ns,16865.9
+sampler_compact_eco,cell_area_um2,1590.52
+sampler_compact_eco,core_area_um2,45559.6
+sampler_compact_eco,die_area_um2,46050.1
+sampler_compact_eco,excepted_endpoints,304
+sampler_compact_eco,exceptions,11
+sampler_compact_eco,hold_slack_ns,0.00942
+sampler_compact_eco,max_delays_ns,15.941
+sampler_compact_eco,period_ns,0.941
+sampler_compact_eco,power_mw,105.171
+sampler_compact_eco,setup_slack_ns,0.031986
+sampler_compact_eco,synth_cells,3817
+sampler_compact_eco,timed_endpoints,8270
+sampler_compact_eco,wire_length_um,198841
 sampler_eco,bench_cycles,22087
 sampler_eco,bench_latency_cycles,23
 sampler_eco,bench_pixels_per_cycle,1

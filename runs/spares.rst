@@ -55,7 +55,7 @@ Before and after
 ----------------
 
 Sign-off figures, release 1.1 (commit 8cfb421) against the compact design
-with the pool (commit 4d1147e):
+with the pool (layouts of commit 975c796, signed off with ``--record``):
 
 .. list-table::
    :header-rows: 1
@@ -69,22 +69,22 @@ with the pool (commit 4d1147e):
      - 18,723
      - 19,024 (288)
      - 11,180
-     - TOPCELLS (432)
+     - 12,810 (432)
    * - cell area, utilization
      - 2,796.6 um², 59.5%
      - 2,830.3 um², 60.0%
      - 1,435.2 um², 71.4%
-     - TOPAREA
+     - 1,590.5 um², 71.8%
    * - setup at SS
      - +53.0 ps
      - +50.1 ps
      - +36.8 ps
-     - TOPSETUP
+     - +32.0 ps
    * - hold at FF
      - +9.3 ps
      - +10.2 ps
      - +2.7 ps
-     - TOPHOLD
+     - +9.4 ps
    * - global route overflow
      - 0
      - 0
@@ -99,11 +99,15 @@ with the pool (commit 4d1147e):
      - 0.47%
      - 0.47%
      - 1.58%
-     - TOPIR
+     - 1.58%
 
 Utilization here is sign-off's, the placed cells over the core less the
-SRAMs. The lane's setup moved by less than 3 ps and its hold not at all. The
-top's cell count rose by more than its spares: TOPNOTE
+SRAMs. The lane's setup moved by less than 3 ps and its hold by less than
+1 ps. The top's cell count rose by more than its spares: its hold buffers
+went from 1,775 to 2,558 and the buffers of timing repair from 2,466 to
+2,696, and its hold at FF from +2.7 ps to +9.4 ps. The cause of the extra
+hold repair, probably clock arrivals that moved with the placement, was not
+traced.
 
 What was not run
 ----------------
