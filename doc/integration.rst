@@ -8,7 +8,7 @@ tells you what the chip must provide and what you can expect at the
 boundary. The ports, registers and their behaviour are given in the
 Calicuta-TS interface document.
 
-Three designs are delivered. The revised design is the closed design with
+Four designs are delivered. The revised design is the closed design with
 the late change, the clamp ahead of the segment index, made as an ECO of the
 lane. The closed design is the database before that change. Both have the
 same outline, ports, pins, registers, clock structure and port timing, and
@@ -16,10 +16,15 @@ the top's own layout is identical in both. Only the lane's layout inside its
 outline, and so the merged GDS and the lane's timing views, differ. The
 compact design is the revised RTL laid out afresh in a smaller outline, with
 the same ports, registers, pin edges, clock structure and port timing as the
-revised design, but other pin positions and its own layout. Integrate the
-compact design where the chip's floorplan is made for its outline, and the
-revised design where it is made for release 1.0's. Everything below holds
-for all three unless a design is named.
+revised design, but other pin positions and its own layout, and it carries
+a pool of spare cells in its lane and top. The compact ECO design is the
+compact design with the 10-bit full-range luma fix made in those spares: it
+has the compact design's outline, pins, cells and top, and only the lane's
+wiring on M1 to M4, and so the merged GDS and the lane's timing views,
+differ. Integrate the compact ECO design where the chip's floorplan is made
+for the compact outline, and the revised design where it is made for
+release 1.0's. Everything below holds for all four unless a design is
+named.
 
 Placement on the chip
 ---------------------
@@ -104,6 +109,10 @@ Hold ``scan_en`` and ``test_mode`` low in functional operation. In test mode
 each reset follows its pin directly, and ``scan_en`` shifts the 23 chains.
 Every flop, the reset synchronizers included, is a scan flop, and the ASAP7
 scan flop inverts, so a chain of n flops inverts the shifted data n times.
+In the compact and compact ECO designs the spare flip-flops are on the
+chains too (one in each cluster, 18 in each lane and 27 in the top), so
+their chains are longer than the closed design's by as many flops. Take the
+chain lengths from the netlist of the design that you integrate.
 
 Software
 --------
@@ -118,11 +127,12 @@ so you need not load them again after one.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of three designs from their final
+``make handoff`` collects the views of four designs from their final
 layouts. The closed design goes into ``build/handoff/closed/LEVEL/``, the
 revised design, which is the closed design with the late change made to the
-lane, into ``build/handoff/revised/LEVEL/``, and the compact design into
-``build/handoff/compact/LEVEL/``. LEVEL is ``sampler`` for the block and
+lane, into ``build/handoff/revised/LEVEL/``, the compact design into
+``build/handoff/compact/LEVEL/`` and the compact ECO design into
+``build/handoff/compact_eco/LEVEL/``. LEVEL is ``sampler`` for the block and
 ``lane`` or ``filter`` for a partition. Like the other targets, it first
 brings each final layout up to date. To take the layouts of a build folder as
 they stand, name the folder by its absolute path in ``HANDOFF_BUILD``. A
@@ -139,23 +149,29 @@ down through the hierarchy and for work on a partition.
      - Closed design
      - Revised design
      - Compact design
+     - Compact ECO design
    * - ``lane``
      - ``build/lane``, ``constraints/lane.sdc``
      - ``build/lane_eco``, ``constraints/lane_eco.sdc``
      - ``build/lane_compact``, ``constraints/lane_eco.sdc``
+     - ``build/lane_compact_eco``, ``constraints/lane_eco.sdc``
    * - ``filter``
      - ``build/filter``, ``constraints/filter.sdc``
+     - the same files as the closed design
      - the same files as the closed design
      - the same files as the closed design
    * - ``sampler``
      - ``build/sampler``, ``constraints/sampler.sdc``
      - ``build/sampler_eco``, ``constraints/sampler.sdc``
      - ``build/sampler_compact``, ``constraints/sampler.sdc``
+     - ``build/sampler_compact_eco``, ``constraints/sampler.sdc``
 
 The revised top has the closed top's database, netlist and SPEF, because the
 top is not changed. Its GDS has the revised lane merged in, and its Liberty
 views are written with the revised lane's views. The compact set has its
-own lane and top and the closed filter. The file names keep the design names
+own lane and top and the closed filter, and the compact ECO set has the
+compact top's database, netlist and SPEF, its changed lane, and the closed
+filter. The file names keep the design names
 in every set.
 
 .. list-table::
