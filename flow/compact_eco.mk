@@ -104,7 +104,7 @@ sampler_compact_eco_FLOW = $(sampler_compact_FLOW) WORK_HOME=$(abspath $(SAMPLER
 	ADDITIONAL_GDS='$(abspath $(LANE_COMPACT_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds)'
 
 $(SAMPLER_COMPACT_ECO_BUILD)/final.gds $(SAMPLER_COMPACT_ECO_BUILD)/final.def &: $(sampler_compact_BUILD)/final.odb \
-    $(LANE_COMPACT_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds flow/eco/write_def.tcl
+    $(LANE_COMPACT_ECO_BUILD)/final.gds $(BUILD)/filter/final.gds flow/eco/write_def.tcl $(filter %.lef,$(sampler_compact_VIEWS))
 	rm -rf $(SAMPLER_COMPACT_ECO_RESULTS) $(SAMPLER_COMPACT_ECO_BUILD)/logs
 	mkdir -p $(SAMPLER_COMPACT_ECO_RESULTS) $(SAMPLER_COMPACT_ECO_BUILD)/logs/asap7/sampler_compact/base
 	DEF_ODB=$(sampler_compact_BUILD)/final.odb DEF_OUT=$(SAMPLER_COMPACT_ECO_BUILD)/final.def.new \
