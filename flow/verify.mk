@@ -190,13 +190,16 @@ FLAT_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3 u_filter
 # against the top's unbuffered clock nets would show a skew that the top's tree will balance.
 FLAT_CLOCKS ?= $(if $(filter placed,$(foreach level,$(LEVELS),$(notdir $(basename $($(level)_CHECK_ODB))))),ideal,propagated)
 
-# Extracted parasitics of a level's stage where they exist, else an estimate from its placement
+# Extracted parasitics of a level's stage where they exist, else an estimate from its placement. A final
+# database must have its own, since an estimate there would stand in for the extracted figures unseen.
 lane_CHECK_SPEF ?= $(wildcard $(lane_CHECK_ODB:.odb=.spef))
 filter_CHECK_SPEF ?= $(wildcard $(filter_CHECK_ODB:.odb=.spef))
 sampler_CHECK_SPEF ?= $(wildcard $(sampler_CHECK_ODB:.odb=.spef))
 
 # Parasitics of a level: $(call level-parasitics,level,liberty,folder)
 define level-parasitics
+	@$(if $(and $(filter final.odb,$(notdir $($(1)_CHECK_ODB))),$(if $($(1)_CHECK_SPEF),,missing)),\
+	  echo "$@: FAIL (the final database $($(1)_CHECK_ODB) has no extracted parasitics beside it)"; exit 1)
 	@$(if $($(1)_CHECK_SPEF),cp $($(1)_CHECK_SPEF) $(3)/$(1).spef,ESTIMATE_LIBERTY='$(2)' ESTIMATE_ODB=$($(1)_CHECK_ODB) \
 	  ESTIMATE_SPEF=$(3)/$(1).spef $(call run-router,flow/scripts/estimate_parasitics.tcl,$(3)/$(1)_parasitics.log) > /dev/null) \
 	  $(call or-fail,parasitics of $(1))
