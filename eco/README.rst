@@ -5,7 +5,9 @@ The revised lane is the closed lane with the clamp of R', G' and B' ahead of
 the segment index, as the Calicuta-TS interface document gives it in its
 segment index section. The frozen sources stay as they are, and the change
 lives in the patches of this folder. Each patch holds one concern and begins
-with a sentence or two that say what it changes.
+with a sentence or two that say what it changes. The 10-bit full-range luma
+fix of the compact ECO design lives in ``eco/range/``, whose patches apply
+to a copy of this folder's copy, and its own README describes them.
 
 .. list-table::
    :header-rows: 1

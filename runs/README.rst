@@ -408,6 +408,56 @@ a working tree whose changes that commit then took in.
      - as the runs above
      - 0
      - 6,933, 46,050 (compact die)
+   * - spares-lane-1
+     - 975c796
+     - lane_compact
+     - final database with the spare pool, sign-off
+     - 0 (+50.1 sign-off, index +155.3)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 6,933 (die)
+   * - spares-top-1
+     - 975c796
+     - sampler_compact
+     - final database with the spare pool, sign-off
+     - 0 (+32.0 sign-off, +20.5 flat)
+     - 0
+     - +9.4 (FF, sign-off), +5.7 flat
+     - 0
+     - 0
+     - 46,050 (die)
+   * - compact-eco-1
+     - before 74a9b58
+     - lane_compact_eco
+     - metal-only change, global route, every load moved
+     - -20.2 (changed path, router estimate)
+     - not read
+     - +158.2 (SS, changed path)
+     - not read
+     - not routed in detail
+     - 6,933 (die)
+   * - compact-eco-2
+     - 74a9b58
+     - lane_compact_eco
+     - metal-only change routed with the detailed router held to M2 to M4
+     - 0 (+22.9, changed path +25.2)
+     - 0
+     - +10.1 (FF)
+     - not read
+     - 0, but 3,325 nets moved off M5 and M6
+     - 6,933 (die)
+   * - compact-eco-3
+     - 4d1147e
+     - lane_compact_eco
+     - metal-only change, final, sign-off
+     - 0 (+40.9 sign-off, changed path +33.4)
+     - 0
+     - +10.2 (FF), changed path +79.9
+     - not read (incremental route)
+     - 0
+     - 6,933 (die)
 
 Records
 -------
@@ -421,6 +471,10 @@ Records
 - ``lane_eco.rst``: runs eco-1 to eco-3, the late change as an ECO of the lane.
 - ``compact.rst``: runs compact-lane-1 and -2 and compact-top-1 to -7, the
   compact derivative's floorplan.
+- ``spares.rst``: runs spares-lane-1 and spares-top-1, the spare pool of the
+  compact design.
+- ``compact_eco.rst``: runs compact-eco-1 to -3, the luma fix as a
+  metal-only change of the compact lane.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
   release runs of releases 1.0 and 1.1.
 - ``own_checks.rst``: the project's own checks beyond sign-off.
