@@ -93,7 +93,9 @@ Commit a5b8198, with the argument fix of commit 8ad9ace, closes the race by
 writing the outline in the slow session only, writing each view under a
 temporary name and listing the fast and typical views in every rule that reads
 them, from the tops' floorplans to the boundary reports, the hand-off and the
-sign-off targets.
+sign-off targets. Commit 88659eb gives the last file with two writers, each
+final database's SPEF, which the four report sessions had each extracted and
+rewritten in place, a session of its own that alone writes it.
 
 Release 1.0 run
 ---------------
