@@ -56,6 +56,7 @@ $(LANE_COMPACT_ECO_BUILD)/final_report.txt: $(LANE_COMPACT_ECO_BUILD)/final.odb 
 	$(foreach corner,SS:LANE_LIBERTY FF:LANE_FAST_LIBERTY,\
 	  REPORT_ODB=$< REPORT_SDC=$(LANE_COMPACT_SDC) REPORT_CORNER=$(word 1,$(subst :, ,$(corner))) \
 	  REPORT_LIBERTY='$($(word 2,$(subst :, ,$(corner))))' FLOW_HOME=$(FLOW_HOME) \
+	  REPORT_SPEF=$(LANE_COMPACT_ECO_BUILD)/range_timing.$(word 1,$(subst :, ,$(corner))).spef \
 	  $(call run-router,flow/eco/report_range.tcl,$(LANE_COMPACT_ECO_BUILD)/range_timing.$(word 1,$(subst :, ,$(corner))))$(newline))
 	$(call run-corner-report,report_clock_tree,$<,$(LANE_COMPACT_SDC),extracted,SS,$(LANE_LIBERTY),$(LANE_COMPACT_ECO_BUILD)/final_tree.SS)
 	$(call run-corner-report,report_clock_tree,$<,$(LANE_COMPACT_SDC),extracted,FF,$(LANE_FAST_LIBERTY),$(LANE_COMPACT_ECO_BUILD)/final_tree.FF)

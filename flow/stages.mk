@@ -57,6 +57,7 @@ endef
 # $(call run-corner-report,script,database,constraints,parasitics,corner,liberty,log)
 define run-corner-report
 	REPORT_ODB=$(2) REPORT_SDC=$(3) REPORT_PARASITICS=$(4) REPORT_CORNER=$(5) REPORT_LIBERTY='$(6)' FLOW_HOME=$(FLOW_HOME) \
+	REPORT_SPEF=$(7).spef \
 	$(call run-router,flow/scripts/$(1).tcl,$(7))
 endef
 

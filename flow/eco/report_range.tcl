@@ -7,7 +7,11 @@ read_db $::env(REPORT_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-read_spef [file rootname $::env(REPORT_ODB)].spef
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(REPORT_SPEF)
+read_spef $::env(REPORT_SPEF)
 set corner $::env(REPORT_CORNER)
 
 # Worst setup and hold through the two merged code bits, which every changed path passes

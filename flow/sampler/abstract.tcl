@@ -41,9 +41,11 @@ if {$::env(ABSTRACT_PARASITICS) eq "extracted"} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views/${design}_$corner.spef.new
-  file rename -force $views/${design}_$corner.spef.new $views/${design}_$corner.spef
-  read_spef $views/${design}_$corner.spef
+  # Read the parasitics back from the path they were written to, where the router takes them as extracted,
+  # at full precision. Read from another path, they are parsed from the file's rounded values, and the
+  # timing model changes.
+  write_spef $::env(RESULTS_DIR)/abstract_$corner.spef
+  read_spef $::env(RESULTS_DIR)/abstract_$corner.spef
 } else {
   read_sdc $views/${design}_$corner.sdc
   estimate_parasitics -placement

@@ -9,7 +9,12 @@ read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
-  read_spef [file rootname $::env(REPORT_ODB)].spef
+  # Extract in this session and read the parasitics back from the session's own file, so that timing takes
+  # them at full precision. The final database's SPEF is written once, by a rule of its own.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(REPORT_SPEF)
+  read_spef $::env(REPORT_SPEF)
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
