@@ -93,37 +93,37 @@ sampler_compact,bench_latency_cycles,23
 sampler_compact,bench_pixels_per_cycle,1
 sampler_compact,bench_workload_end_ns,20746.3
 sampler_compact,bench_workload_start_ns,16865.9
-sampler_compact,cell_area_um2,1590.52
+sampler_compact,cell_area_um2,1539.15
 sampler_compact,core_area_um2,45559.6
 sampler_compact,die_area_um2,46050.1
 sampler_compact,excepted_endpoints,304
 sampler_compact,exceptions,11
-sampler_compact,hold_slack_ns,0.00942
+sampler_compact,hold_slack_ns,0.009715
 sampler_compact,max_delays_ns,15.941
 sampler_compact,period_ns,0.941
-sampler_compact,power_mw,105.128
-sampler_compact,setup_slack_ns,0.032015
+sampler_compact,power_mw,105.22
+sampler_compact,setup_slack_ns,0.065319
 sampler_compact,synth_cells,3817
 sampler_compact,timed_endpoints,8270
-sampler_compact,wire_length_um,198841
+sampler_compact,wire_length_um,197954
 sampler_compact_eco,bench_cycles,22087
 sampler_compact_eco,bench_latency_cycles,23
 sampler_compact_eco,bench_pixels_per_cycle,1
 sampler_compact_eco,bench_workload_end_ns,20746.3
 sampler_compact_eco,bench_workload_start_ns,16865.9
-sampler_compact_eco,cell_area_um2,1590.52
+sampler_compact_eco,cell_area_um2,1539.15
 sampler_compact_eco,core_area_um2,45559.6
 sampler_compact_eco,die_area_um2,46050.1
 sampler_compact_eco,excepted_endpoints,304
 sampler_compact_eco,exceptions,11
-sampler_compact_eco,hold_slack_ns,0.00942
+sampler_compact_eco,hold_slack_ns,0.009715
 sampler_compact_eco,max_delays_ns,15.941
 sampler_compact_eco,period_ns,0.941
-sampler_compact_eco,power_mw,105.171
-sampler_compact_eco,setup_slack_ns,0.031986
+sampler_compact_eco,power_mw,105.263
+sampler_compact_eco,setup_slack_ns,0.065291
 sampler_compact_eco,synth_cells,3817
 sampler_compact_eco,timed_endpoints,8270
-sampler_compact_eco,wire_length_um,198841
+sampler_compact_eco,wire_length_um,197954
 sampler_eco,bench_cycles,22087
 sampler_eco,bench_latency_cycles,23
 sampler_eco,bench_pixels_per_cycle,1
