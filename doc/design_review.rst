@@ -394,7 +394,7 @@ interface document, the ECO script or the sign-off configuration as stated.
        leaves cells up to 30 um from a cluster.
      - The specification states a 30 um reach for the top, about 29 ps for
        an x1 inverter, and the spare check measures the largest distance.
-     - the spare check of ``make verify-compact`` (29.2 um at the top,
+     - the spare check of ``make verify-compact`` (27.6 um at the top,
        21.1 um in the lane)
    * - F5
      - low

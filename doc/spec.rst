@@ -837,8 +837,8 @@ spare check of ``make verify-compact`` counts the pool on the final layouts:
    * - compact top
      - 27 of 50 grid points
      - 432
-     - 50.72 um² of 9,497.1 um² (0.53%)
-     - 29.2 um
+     - 50.75 um² of 9,548.5 um² (0.53%)
+     - 27.6 um
 
 Every spare flip-flop of the top joined a chain on ``clk``, since the
 register block's shadow registers on ``clk`` stand in the west strip too, so

@@ -421,10 +421,22 @@ a working tree whose changes that commit then took in.
    * - spares-top-1
      - 975c796
      - sampler_compact
-     - final database with the spare pool, sign-off
+     - final database with the spare pool, on views that read parsed
+       parasitics, sign-off
      - 0 (+32.0 sign-off, +20.5 flat)
      - 0
      - +9.4 (FF, sign-off), +5.7 flat
+     - 0
+     - 0
+     - 46,050 (die)
+   * - spares-top-2
+     - d4f0918
+     - sampler_compact
+     - final database with the spare pool on views of release 1.1's kind,
+       sign-off
+     - 0 (+65.3 sign-off, +21.3 flat)
+     - 0
+     - +9.7 (FF, sign-off), +8.8 flat
      - 0
      - 0
      - 46,050 (die)
@@ -471,8 +483,8 @@ Records
 - ``lane_eco.rst``: runs eco-1 to eco-3, the late change as an ECO of the lane.
 - ``compact.rst``: runs compact-lane-1 and -2 and compact-top-1 to -7, the
   compact derivative's floorplan.
-- ``spares.rst``: runs spares-lane-1 and spares-top-1, the spare pool of the
-  compact design.
+- ``spares.rst``: runs spares-lane-1, spares-top-1 and -2, the spare pool of
+  the compact design.
 - ``compact_eco.rst``: runs compact-eco-1 to -3, the luma fix as a
   metal-only change of the compact lane.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the

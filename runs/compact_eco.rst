@@ -152,15 +152,15 @@ The working build of these layouts was signed off with ``--record``:
 ``lane_compact_eco`` SIGNOFF PASS (30 checks; setup +40.9 ps at SS, hold
 +10.2 ps at FF, drop 0.47%, no DRC or router violation; equivalence with the
 patched RTL's synthesis, and the reverted widening failing the bench) and
-``sampler_compact_eco`` SIGNOFF PASS (31 checks; setup +32.0 ps, hold
-+9.4 ps, drop 1.58%; its frozen check kept every layer, the netlist and the
+``sampler_compact_eco`` SIGNOFF PASS (31 checks; setup +65.3 ps, hold
++9.7 ps, drop 1.58%; its frozen check kept every layer, the netlist and the
 placement of the compact top, with 0 changes and 0 nets rerouted). The
 release run of ``runs/signoff.rst`` repeats both from a fresh clone.
 
 ``make verify-compact-eco`` then passed: flat timing of the compact
-hierarchy with the changed lane in all four placements, +20.5 ps setup at SS
-and +6.1 ps hold at FF in the worst case, with the router's joint-input
-timing off and on (+20.0 ps setup with it on), the scan shift, the reset
+hierarchy with the changed lane in all four placements, +21.3 ps setup at SS
+and +8.8 ps hold at FF in the worst case, with the router's joint-input
+timing off and on (+21.1 ps setup with it on), the scan shift, the reset
 simulation on the luma fix's RTL, the targets, the combined drop (2.04%
 VDD), the result register and the spare check with the seven used spares
 (``runs/own_checks.rst``).

@@ -422,7 +422,8 @@ and the spare check with its damaged copy. ``make verify-compact-eco`` does
 the same on the compact ECO lane (the compact lane after its metal-only
 change) under the compact top, and checks its spares with the seven that the
 change used. The figures below are from the layouts with the spare pool
-(layouts of commits 975c796 and 4d1147e), in ps, joint inputs off / on.
+(spares-lane-1, spares-top-2 and compact-eco-3), in ps, joint inputs off /
+on.
 
 .. list-table::
    :header-rows: 1
@@ -433,66 +434,65 @@ change used. The figures below are from the layouts with the spare pool
      - Compact ECO, worst
      - Compact ECO, least across a boundary
    * - func, SS, setup
-     - +20.5 / +20.0
-     - +20.5 / +20.0, lane status and read data
-     - +20.5 / +20.0
-     - +20.5 / +20.0, lane status and read data
+     - +21.3 / +21.1
+     - +41.2, lane status and read data
+     - +21.3 / +21.1
+     - +41.2, lane status and read data
    * - func, SS, hold
-     - +17.2 / +17.2
-     - +72.8, texel distribution
-     - +17.2 / +17.2
-     - +72.7, texel distribution
+     - +24.1 / +24.1
+     - +63.2 (+62.3), filter pixels
+     - +24.1 / +24.1
+     - +63.2 (+62.3), filter pixels
    * - func, FF, setup
-     - +262.9 / +262.9
-     - +433.0, lane status and read data
-     - +263.3 / +263.3
-     - +433.0, lane status and read data
+     - +259.4 / +259.4
+     - +442.7, lane status and read data
+     - +258.6 / +258.6
+     - +442.7, lane status and read data
    * - func, FF, hold
-     - +5.7 / +5.7
-     - +22.5, texel distribution
-     - +6.1 / +6.1
-     - +22.4, texel distribution
+     - +8.8 / +8.8
+     - +24.5, texel distribution
+     - +8.8 / +8.8
+     - +24.4, texel distribution
    * - shift, SS, setup
-     - +6,204.5 / +6,204.5
-     - +6,331.5, partition resets
-     - +6,204.4 / +6,204.4
-     - +6,331.7, partition resets
+     - +6,184.0 / +6,184.0
+     - +6,304.5, partition resets
+     - +6,183.7 / +6,183.7
+     - +6,304.6, partition resets
    * - shift, SS, hold
-     - +17.2 / +17.2
-     - +43.5, scan chains into the partitions
-     - +17.2 / +17.2
-     - +43.5, scan chains into the partitions
+     - +24.1 / +24.1
+     - +63.2 (+62.3), filter pixels
+     - +24.1 / +24.1
+     - +63.2 (+62.3), filter pixels
    * - shift, FF, setup
-     - +6,559.8 / +6,559.8
-     - +6,604.6, partition resets
-     - +6,560.2 / +6,560.2
-     - +6,605.1, partition resets
+     - +6,517.9 / +6,517.9
+     - +6,601.5, partition resets
+     - +6,517.2 / +6,517.2
+     - +6,600.9, partition resets
    * - shift, FF, hold
-     - +5.7 / +5.7
-     - +10.9, scan chains into the partitions
-     - +6.1 / +6.1
-     - +11.3, scan chains into the partitions
+     - +8.8 / +8.8
+     - +24.5, texel distribution
+     - +8.8 / +8.8
+     - +24.4, texel distribution
 
 No path misses in either hierarchy with joint-input timing on or off. The
-worst setup path of both is the lanes' coefficient read data into the top's
-configuration block, 16 ps tighter than in release 1.1's compact design
-(+36.8 ps top alone then, +32.0 ps now), and the luma fix does not reach it.
-The other checks passed on both: the scan shift through all 23 chains
-(1,682 cycles, longest chain 773 flops, spare flip-flops included), the
-reset simulation (on the luma fix's copy of the RTL for the compact ECO
-hierarchy), the targets (lane 58.1% of its free core, filter 62.5%, SLVT
-18.1% lane, 7.9% filter, 16.5% top; channels 4.008, 4.000 and 5.352 um), the
-combined drop (2.04% VDD and 1.97% VSS: top 1.576% and 1.517%, lane 0.465%
-and 0.450%), the result register, the cell counts (lane 18,736, filter 13,832
-and the top's own 12,378 logic cells, with 288 spare cells a lane and 432 in
-the top), and the spare check:
+worst setup path of both lies inside the filter (``u_weights.weight2`` into
+a blend product register), and the luma fix does not reach it. The other
+checks passed on both: the scan shift through all 23 chains (1,682 cycles,
+longest chain 773 flops, spare flip-flops included), the reset simulation
+(on the luma fix's copy of the RTL for the compact ECO hierarchy), the
+targets (lane 58.1% of its free core, filter 62.5%, SLVT 18.1% lane, 7.9%
+filter, 16.6% top; channels 4.008, 4.000 and 5.352 um), the combined drop
+(2.04% VDD and 1.97% VSS: top 1.576% and 1.518%, lane 0.465% and 0.450%),
+the result register, the cell counts (lane 18,736, filter 13,832 and the
+top's own 11,882 logic cells, with 288 spare cells a lane and 432 in the
+top), and the spare check:
 
 .. code-block:: text
 
    Spares: 18 clusters, 18 tielo, 36 inv, 36 nand2, 36 nor2, 36 aoi21, 36 aoi22, 18 oai21, 18 oai22, 18 xor2, 18 flop, 18 tiehi
    Spares: largest distance from a standard cell to its nearest cluster 21.1 um (output167)
    Spares: 27 clusters, 27 tielo, 54 inv, 54 nand2, 54 nor2, 54 aoi21, 54 aoi22, 27 oai21, 27 oai22, 27 xor2, 27 flop, 27 tiehi
-   Spares: largest distance from a standard cell to its nearest cluster 29.2 um (hold12960)
+   Spares: largest distance from a standard cell to its nearest cluster 27.6 um (output358)
    spare-check-compact: PASS
    spare-check-fault: PASS (the damaged spare pool failed the check)
    Spares rewired: spare_15_nor2_0, spare_15_aoi22_0, spare_15_aoi22_1, spare_15_aoi21_0, spare_15_inv_0, spare_15_inv_1, spare_15_aoi21_1

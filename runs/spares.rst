@@ -3,7 +3,8 @@ Spare pool of the compact design
 
 This record covers the runs that placed the spare pool of the specification's
 spare cell section in the compact lane and the compact top and closed both
-again: spares-lane-1 and spares-top-1. The pool was reviewed before the first
+again: spares-lane-1, spares-top-1 and spares-top-2. The pool was reviewed
+before the first
 placement with spares (F1 to F6 in the design review). You rebuild both
 levels with ``make final-lane_compact views-lane_compact final-sampler_compact``;
 ``flow/scripts/spare_pool.tcl`` runs as the flow's hook after global
@@ -24,8 +25,20 @@ points: ten in the south strip and around the filter's south side, six in
 the west strip, eleven in the north strip and around the filter's north
 side. All 27 flip-flops went into the two chains on ``clk``, the register
 block's shadow registers on ``clk`` being the nearest links in the west
-strip too. The top closed at the first run as well, and its global route,
-which left two M3 gcell edges over capacity in release 1.1, now has none.
+strip too. The top closed at the first run as well (+32.0 ps of setup, +9.4 ps
+of hold at sign-off), and its global route, which left two M3 gcell edges
+over capacity in release 1.1, now has none.
+
+spares-top-1 had been built against partition views that a change of the
+view rules had altered: the view sessions read their extracted parasitics
+back from another path than they wrote them to, where the router parses the
+SPEF's rounded values instead of taking its own extraction. Its hold buffers
+rose from 1,775 to 2,558, and the closed top, rebuilt the same way in a first
+release run, came out with another layout and 40 ps less setup than release
+1.0's. With the sessions reading back their own file again (commit d4f0918),
+the closed top was rebuilt bit for bit, and spares-top-2 rebuilt the compact
+top with its pool against views of release 1.1's kind: 1,870 hold buffers
+and 2,632 of timing repair, against 1,775 and 2,466 in release 1.1.
 
 .. code-block:: text
 
@@ -40,12 +53,13 @@ The spare check of ``make verify-compact`` on the final layouts:
    Spares: largest distance from a standard cell to its nearest cluster 21.1 um (output167)
    Spares: 33.33 um2 of cells against 2099.4 um2 of free row space (1.59%), rows 4918.6 um2
    Spares: 27 clusters, 27 tielo, 54 inv, 54 nand2, 54 nor2, 54 aoi21, 54 aoi22, 27 oai21, 27 oai22, 27 xor2, 27 flop, 27 tiehi
-   Spares: largest distance from a standard cell to its nearest cluster 29.2 um (hold12960)
-   Spares: 50.72 um2 of cells against 9497.1 um2 of free row space (0.53%), rows 11105.1 um2
+   Spares: largest distance from a standard cell to its nearest cluster 27.6 um (output358)
+   Spares: 50.75 um2 of cells against 9548.5 um2 of free row space (0.53%), rows 11105.1 um2
    spare-check-compact: PASS
 
 The lane's farthest cell is an output buffer at the north edge, 21.1 um from
-the clusters of the top row, and the top's a hold buffer in the north strip.
+the clusters of the top row, and the top's an output buffer at its south
+edge, 27.6 um from a cluster (spares-top-2).
 Repair swapped 10 of the lane's 18 spare flip-flops from LVT to RVT, and in
 the top 10 to RVT and 10 more to RVT at x2 or x4, which the check accepts for
 flip-flops, since they are not dont_touch and the chains and the tree drive
@@ -55,7 +69,7 @@ Before and after
 ----------------
 
 Sign-off figures, release 1.1 (commit 8cfb421) against the compact design
-with the pool (layouts of commit 975c796, signed off with ``--record``):
+with the pool (spares-lane-1 and spares-top-2, signed off with ``--record``):
 
 .. list-table::
    :header-rows: 1
@@ -69,22 +83,22 @@ with the pool (layouts of commit 975c796, signed off with ``--record``):
      - 18,723
      - 19,024 (288)
      - 11,180
-     - 12,810 (432)
+     - 12,314 (432)
    * - cell area, utilization
      - 2,796.6 um², 59.5%
      - 2,830.3 um², 60.0%
      - 1,435.2 um², 71.4%
-     - 1,590.5 um², 71.8%
+     - 1,539.2 um², 71.7%
    * - setup at SS
      - +53.0 ps
      - +50.1 ps
      - +36.8 ps
-     - +32.0 ps
+     - +65.3 ps
    * - hold at FF
      - +9.3 ps
      - +10.2 ps
      - +2.7 ps
-     - +9.4 ps
+     - +9.7 ps
    * - global route overflow
      - 0
      - 0
@@ -103,11 +117,9 @@ with the pool (layouts of commit 975c796, signed off with ``--record``):
 
 Utilization here is sign-off's, the placed cells over the core less the
 SRAMs. The lane's setup moved by less than 3 ps and its hold by less than
-1 ps. The top's cell count rose by more than its spares: its hold buffers
-went from 1,775 to 2,558 and the buffers of timing repair from 2,466 to
-2,696, and its hold at FF from +2.7 ps to +9.4 ps. The cause of the extra
-hold repair, probably clock arrivals that moved with the placement, was not
-traced.
+1 ps. The top gained 702 logic cells besides its 432 spares, 95 of them hold
+buffers and 166 repair buffers, and its setup at SS rose from +36.8 ps to
++65.3 ps. What placed the top's worst path better was not traced.
 
 What was not run
 ----------------
