@@ -239,8 +239,9 @@ because the top's tree brings the partitions' registers to the top's mean
 within 2 ps. Shift mode has the same clock network and the same means. The
 final layouts of this release give these means. The closed and revised
 designs share theirs, since the late change leaves the lane's clock tree as
-it was (the revised lane's means differ by less than 0.05 ps), and the
-compact design has its own.
+it was (the revised lane's means differ by less than 0.05 ps). The compact
+design has its own, and the compact ECO design shares them, since its change
+leaves the tree as it was (its lane's means differ by less than 0.05 ps).
 
 .. list-table::
    :header-rows: 1
@@ -251,20 +252,20 @@ compact design has its own.
      - Mean arrival at FF (``-min``)
    * - ``lane``
      - ``clk``
-     - 202.1 ps (compact 202.6 ps)
-     - 107.0 ps (compact 106.4 ps)
+     - 202.1 ps (compact 205.2 ps, compact ECO 205.2 ps)
+     - 107.0 ps (compact 107.6 ps, compact ECO 107.6 ps)
    * - ``filter``
      - ``clk``
      - 148.4 ps
      - 82.7 ps
    * - ``sampler``
      - ``clk``
-     - 372.3 ps (compact 391.9 ps)
-     - 213.5 ps (compact 214.3 ps)
+     - 372.3 ps (compact and compact ECO 399.5 ps)
+     - 213.5 ps (compact and compact ECO 211.2 ps)
    * - ``sampler``
      - ``cfg_clk``
-     - 55.9 ps (compact 55.7 ps)
-     - 29.1 ps (compact 28.4 ps)
+     - 55.9 ps (compact and compact ECO 55.1 ps)
+     - 29.1 ps (compact and compact ECO 28.2 ps)
 
 For example, the lane's texel inputs have a budget of 450 ps outside and 37
 ps at the earliest, so ``lane_func.sdc`` sets them to 652.1 ps for ``-max``
@@ -278,7 +279,8 @@ setup at the typical corner. Do not judge port hold at the typical corner
 with these files: the clock arrives later there than at the fast corner, so
 the ``-min`` delays are too early by the difference. With them the closed
 and revised tops' port hold reads up to -18.7 ps at the typical corner, and
-the compact top's -31.4 ps, while every port holds at the fast corner. The delays also count from the mean itself,
+the compact and compact ECO tops' -15.3 ps, while every port holds at the
+fast corner. The delays also count from the mean itself,
 while sign-off counts from a register near the mean whose arrival is derated.
 On the current layouts this gives the input paths up to 31 ps more slack than
 sign-off and the output paths up to 31 ps less, and every port slack is

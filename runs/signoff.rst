@@ -1,6 +1,124 @@
 Sign-off runs
 =============
 
+Release 1.2 run
+---------------
+
+The release 1.2 run took commit 974c0d5 from a fresh clone with an empty
+``build/`` and ran::
+
+    make -j3 signoff SIGNOFF_FLAGS=--release NUM_CORES=4
+
+It built the four designs to GDS: every level of the closed design, the
+revised lane by its ECO, the compact lane and top with their spare pool,
+the compact ECO lane by the metal-only change on the compact lane's
+database, and the merged GDS of the revised and compact ECO tops. It then ran
+``signoff run --release`` on all nine configurations, partitions first, and
+``make verify``, ``make verify-eco``, ``make verify-compact`` and
+``make verify-compact-eco``. It ended with exit status 0 after 79.9 minutes,
+on a machine that a CI run of the same commit's tests loaded for its first
+28 minutes. Every final DEF was the same file as that of the working build
+folder, and those of the closed and revised designs the same as release
+1.0's and 1.1's. The last lines of each report::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS lane_compact_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact_eco: 32 passed; not applicable: antenna, rebuilt
+
+``record`` passed at all nine. The five configurations of release 1.0 gave
+the figures of its release run below. The compact ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Drop (VDD, VSS)
+     - Power
+     - Run time
+   * - ``lane_compact``
+     - SIGNOFF PASS, 30 checks
+     - +50.1
+     - +10.2
+     - 0.47%, 0.45%
+     - 23.9 mW
+     - 5.5 min
+   * - ``sampler_compact``
+     - SIGNOFF PASS, 31 checks
+     - +65.3
+     - +9.7
+     - 1.58%, 1.52%
+     - 105.2 mW
+     - 11.8 min
+   * - ``lane_compact_eco``
+     - SIGNOFF PASS, 31 checks
+     - +40.9
+     - +10.2
+     - 0.47%, 0.45%
+     - 23.9 mW
+     - 5.4 min
+   * - ``sampler_compact_eco``
+     - SIGNOFF PASS, 32 checks
+     - +65.3
+     - +9.7
+     - 1.58%, 1.52%
+     - 105.3 mW
+     - 12.4 min
+
+Every level was at GDS 4.5 minutes into the run. Sign-off then took
+lane 4.1, filter 3.1, sampler 12.2, revised lane 4.9, revised sampler 13.3,
+compact lane 5.5, compact sampler 11.8, compact ECO lane 5.4 and compact ECO
+sampler 12.4 minutes, and the four own-check targets about 3 minutes
+together. ``frozen`` of ``lane_compact_eco`` found no change in the ports,
+pins, pin order, outline, clock tree, cells and fill, or on V4, M5, V5 and M6,
+with 18 nets rerouted, and that of ``sampler_compact_eco`` no change on any
+layer of the compact top. The own checks passed on all four hierarchies,
+with the spare checks, and flat timing of both compact ones with the
+router's joint-input timing off and on::
+
+    Flat timing of build/lane_compact/final.odb build/filter/final.odb build/sampler_compact/final.odb with propagated clocks and joint inputs 0 in 27 s
+    Flat timing of build/lane_compact/final.odb build/filter/final.odb build/sampler_compact/final.odb with propagated clocks and joint inputs 1 in 24 s
+    Flat timing of build/lane_compact_eco/final.odb build/filter/final.odb build/sampler_compact_eco/final.odb with propagated clocks and joint inputs 0 in 23 s
+    Flat timing of build/lane_compact_eco/final.odb build/filter/final.odb build/sampler_compact_eco/final.odb with propagated clocks and joint inputs 1 in 23 s
+    spare-check-compact: PASS
+    spare-check-fault: PASS (the damaged spare pool failed the check)
+    spare-check-compact-eco: PASS
+
+``make handoff`` then ran in the same clone in 8.8 minutes, exit status 0,
+and collected the four designs into ``build/handoff/closed/``, ``revised/``,
+``compact/`` and ``compact_eco/``. Every view read in fresh sessions of the
+open tools, and the closed lane's budget SDC passed against all four
+lanes::
+
+    Sessions passed: 33 of 33                (each of the four sets)
+    Budget SDC of lane from build/handoff/closed, timed against build/lane_compact_eco: PASS
+    PASS lane budget slow: setup: worst 30.3 ps, ports 54.3 ps      (closed budget, compact ECO lane)
+    PASS lane budget fast: hold: worst 10.2 ps, ports 27.5 ps
+    Budget SDC of lane from build/handoff/compact_eco, timed against build/lane_compact_eco: PASS
+    handoff: PASS
+
+At the typical corner the read sessions report the tops' port hold with the
+SDCs' fast-corner arrivals: -18.7 ps for the closed and revised tops and
+-15.3 ps for the compact and compact ECO tops, as the integration notes
+state.
+
+Two earlier release runs were stopped: one of commit e4f3b19 after ten
+minutes, to take in the flat-timing check's fix for a final database without
+parasitics, and one of commit 39cfbdd after the closed sampler's sign-off
+failed ``record`` (setup +25.6 ps against the recorded +65.8 ps). The view rules of that commit read each session's parasitics
+back from another path than they wrote them to, which changed the
+partitions' timing views and so the top's layout. Commit d4f0918 restored the
+views of release 1.1's kind, and the compact top was built and recorded
+again on them (``runs/spares.rst``, spares-top-2) before this run.
+
 Release 1.1 run
 ---------------
 
