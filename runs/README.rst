@@ -470,6 +470,18 @@ a working tree whose changes that commit then took in.
      - not read (incremental route)
      - 0
      - 6,933 (die)
+   * - release-1.2
+     - 974c0d5
+     - all nine
+     - ``make signoff`` with ``--release`` from a fresh clone, four designs
+       to GDS, sign-off, own checks and hand-off
+     - 0 (as release 1.0, and +50.1 compact lane, +65.3 compact top, +40.9
+       compact ECO lane, sign-off)
+     - 0
+     - as release 1.0, and +10.2, +9.7 (FF)
+     - as the runs above
+     - 0
+     - 6,933, 46,050 (compact die)
 
 Records
 -------
@@ -488,6 +500,6 @@ Records
 - ``compact_eco.rst``: runs compact-eco-1 to -3, the luma fix as a
   metal-only change of the compact lane.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
-  release runs of releases 1.0 and 1.1.
+  release runs of releases 1.0, 1.1 and 1.2.
 - ``own_checks.rst``: the project's own checks beyond sign-off.
 - ``function.rst``: benches, coverage and mutants.
