@@ -11,7 +11,7 @@ include tools/tools.mk
 include flow/settings.mk
 include flow/stages.mk
 include flow/filter.mk flow/handoff.mk flow/lane.mk flow/sampler.mk flow/verify.mk flow/eco.mk flow/compact.mk \
-        flow/range.mk flow/spares.mk flow/compact_eco.mk
+        flow/range.mk flow/spares.mk flow/compact_eco.mk flow/grade.mk
 
 # Tests that run on every landing
 .PHONY: ci
@@ -19,15 +19,17 @@ ci:
 	bash tests/ci.sh
 
 # Whole sign-off of every level from its final layout, partitions first: the closed design, the one with the
-# revised lane, the compact derivative and the compact design after its metal-only change, then the project's
-# own checks on each. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_LEVELS := lane filter sampler lane_eco sampler_eco lane_compact sampler_compact lane_compact_eco sampler_compact_eco
+# revised lane, the compact derivative, the compact design after its metal-only change and the 1.2 GHz grade,
+# then the project's own checks on each. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_LEVELS := lane filter sampler lane_eco sampler_eco lane_compact sampler_compact lane_compact_eco sampler_compact_eco \
+                  lane_1200 filter_1200 sampler_1200
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final-lane final-filter final-sampler views-lane views-filter \
          eco-source synth-lane-eco final-lane-eco views-lane-eco final-sampler-eco \
          final-lane_compact views-lane_compact final-sampler_compact \
-         eco-range-source synth-lane_compact_eco final-lane_compact_eco views-lane_compact_eco final-sampler_compact_eco
+         eco-range-source synth-lane_compact_eco final-lane_compact_eco views-lane_compact_eco final-sampler_compact_eco \
+         grade-source final-lane_1200 final-filter_1200 views-lane_1200 views-filter_1200 final-sampler_1200
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "Sign-off of $$level"; \
@@ -37,4 +39,5 @@ signoff: final-lane final-filter final-sampler views-lane views-filter \
 	$(MAKE) verify-eco || status=1; \
 	$(MAKE) verify-compact || status=1; \
 	$(MAKE) verify-compact-eco || status=1; \
+	$(MAKE) verify-1200 || status=1; \
 	exit $$status
