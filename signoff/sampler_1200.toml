@@ -1,4 +1,4 @@
-include = ["signoff/sampler_1200.limits.toml", "signoff/sampler_compact_power.toml"]
+include = ["signoff/sampler_1200.limits.toml", "signoff/sampler_1200_power.toml"]
 design = "designs/sampler_1200.json"
 
 # Partition views: the final ones, or the placed ones for an early run (-D views=placed_views)

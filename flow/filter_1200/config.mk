@@ -13,9 +13,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# Outline of the closed filter, which the compact top's filter column holds
-export DIE_AREA = 0 0 57.510 57.510
-export CORE_AREA = 0.540 0.540 56.970 56.970
+# Outline of the grade's filter, derived in the specification's 1.2 GHz grade section to hold the 833 ps
+# netlist at 60%
+export DIE_AREA = 0 0 58.158 58.320
+export CORE_AREA = 0.540 0.540 57.618 57.780
 export UTILIZATION_TARGET = 60
 export CORE_MARGIN = 0.54
 export SCAN_CHAINS = 4

@@ -15,12 +15,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_1
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# Outline of the compact lane, kept where the grade's stages fit (the specification's 1.2 GHz grade section)
-export DIE_AREA = 0 0 109.728 63.180
-export CORE_AREA = 1.080 1.080 108.648 62.100
+# Outline of the grade's lane, derived in the specification's 1.2 GHz grade section: the compact lane's rows
+# and SRAM columns, widened to hold the 833 ps netlist at 54%
+export DIE_AREA = 0 0 114.480 63.180
+export CORE_AREA = 1.080 1.080 113.400 62.100
 export UTILIZATION_TARGET = 54
 export CORE_MARGIN = 1.08
-export CORNER_BLOCKAGE_WIDTH = 35.208
+export CORNER_BLOCKAGE_WIDTH = 36.72
 export CORNER_BLOCKAGE_HEIGHT = 10
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08

@@ -18,11 +18,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_BUILD)/lane_1200/views/
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_BUILD)/lane_1200/views/lane_fast.lib $(PARTITION_BUILD)/filter_1200/views/filter_fast.lib
 export ADDITIONAL_GDS = $(PARTITION_BUILD)/lane_1200/final.gds $(PARTITION_BUILD)/filter_1200/final.gds
 
-# Outline of the compact top, kept where the grade's stages fit (the specification's 1.2 GHz grade section)
-export DIE_AREA = 0 0 303.480 151.740
-export CORE_AREA = 0.540 0.540 302.940 151.200
+# Outline of the grade's top, derived in the specification's 1.2 GHz grade section around the wider lane and
+# filter, 2:1, with the compact top's strips, channels, pin edges and pin order
+export DIE_AREA = 0 0 313.200 156.600
+export CORE_AREA = 0.540 0.540 312.660 156.060
 export CORE_MARGIN = 0.54
 export LANE_CHANNEL = 4
+export LANE_CORNER_WIDTH = 36.72
+export LANE_CORNER_HEIGHT = 10
 export STRIP_HEIGHT = 10
 export WEST_STRIP = 14.04
 export FILTER_HALO = 2
@@ -70,6 +73,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/sampler/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sampler_1200/spares.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sampler/global_route.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sampler/clock_tree.tcl
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/sampler/clock_tree_repair.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/sampler_1200/clock_tree_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sampler/clock_balance.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/sampler/layer_rc.tcl
