@@ -174,3 +174,23 @@ verify-1200: $(GRADE_SOURCE)/done
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Named paths of the grade at both corners: the index cycle's two endpoints in the lane, and pix_ready into the
+# rebuilt skid buffer at the top
+LANE_1200_PATHS := address:to:register:*u_ram.u_sram dx:to:register:*u_index.dx*
+SAMPLER_1200_PATHS := pix_ready:from:port:pix_ready
+define grade-paths
+$$($(1)_BUILD)/paths.txt: $$($(1)_BUILD)/final.odb flow/scripts/report_paths.tcl $$($(2)_SDC) $$($(1)_VIEWS)
+	$$(foreach corner,SS:$(2)_LIBERTY FF:$(2)_FAST_LIBERTY,\
+	  REPORT_ODB=$$< REPORT_SDC=$$($(2)_SDC) REPORT_CORNER=$$(word 1,$$(subst :, ,$$(corner))) \
+	  REPORT_LIBERTY='$$($$(word 2,$$(subst :, ,$$(corner))))' FLOW_HOME=$(FLOW_HOME) REPORT_PATHS='$$($(2)_PATHS)' \
+	  REPORT_SPEF=$$($(1)_BUILD)/paths.$$(word 1,$$(subst :, ,$$(corner))).spef \
+	  $$(call run-router,flow/scripts/report_paths.tcl,$$($(1)_BUILD)/paths.$$(word 1,$$(subst :, ,$$(corner))))$$(newline))
+	grep -h '^Named path ' $$($(1)_BUILD)/paths.SS $$($(1)_BUILD)/paths.FF > $$@.new
+	mv $$@.new $$@
+	cat $$@
+
+final-$(1): $$($(1)_BUILD)/paths.txt
+endef
+$(eval $(call grade-paths,lane_1200,LANE_1200))
+$(eval $(call grade-paths,sampler_1200,SAMPLER_1200))

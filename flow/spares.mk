@@ -2,11 +2,11 @@
 
 SPARE_CHECKS := $(BUILD)/checks_spares
 
-# Spare check of a level's final database: $(call spare-check,level,database,folder,rewired spares)
+# Spare check of a level's final database: $(call spare-check,level,database,folder,rewired spares,settings)
 define spare-check
 	@mkdir -p $(3)
 	@echo "Spare check of $(1) on $(2)"
-	@CHECK_ODB=$(2) SPARES_USED='$(4)' $(call run-router,flow/scripts/check_spares.tcl,$(3)/$(1)_spares.txt) > /dev/null \
+	@CHECK_ODB=$(2) SPARES_USED='$(4)' $(5) $(call run-router,flow/scripts/check_spares.tcl,$(3)/$(1)_spares.txt) > /dev/null \
 	  || { cat $(3)/$(1)_spares.txt; echo "$@: FAIL (spares of $(1))"; exit 1; }
 	@grep -E '^(Spare|FAIL)' $(3)/$(1)_spares.txt
 endef

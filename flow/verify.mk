@@ -5,9 +5,11 @@ LEVELS := lane filter sampler
 
 # Build levels that stand for the lane and the top, and the prefixes of their settings
 LANE_LEVEL ?= lane
+FILTER_LEVEL ?= filter
 SAMPLER_LEVEL ?= sampler
 upper = $(shell echo '$(1)' | tr a-z A-Z)
 LANE_PREFIX = $(call upper,$(LANE_LEVEL))
+FILTER_PREFIX = $(call upper,$(FILTER_LEVEL))
 SAMPLER_PREFIX = $(call upper,$(SAMPLER_LEVEL))
 
 # Each check takes the latest stage whose database exists, unless lane_CHECK_ODB, filter_CHECK_ODB or
@@ -15,7 +17,7 @@ SAMPLER_PREFIX = $(call upper,$(SAMPLER_LEVEL))
 CHECK_STAGES ?= final routed cts placed
 latest-stage = $(or $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage)))),$(lastword $(CHECK_STAGES)))
 lane_CHECK_ODB ?= $(BUILD)/$(LANE_LEVEL)/$(call latest-stage,$(LANE_LEVEL)).odb
-filter_CHECK_ODB ?= $(BUILD)/filter/$(call latest-stage,filter).odb
+filter_CHECK_ODB ?= $(BUILD)/$(FILTER_LEVEL)/$(call latest-stage,$(FILTER_LEVEL)).odb
 sampler_CHECK_ODB ?= $(BUILD)/$(SAMPLER_LEVEL)/$(call latest-stage,$(SAMPLER_LEVEL)).odb
 
 define newline
@@ -151,11 +153,11 @@ define partition-targets
 endef
 
 .PHONY: targets-check
-targets-check: $(foreach level,$(LANE_LEVEL) filter $(SAMPLER_LEVEL),$(call level-settings,$(level)))
+targets-check: $(foreach level,$(LANE_LEVEL) $(FILTER_LEVEL) $(SAMPLER_LEVEL),$(call level-settings,$(level)))
 	$(call require,$(foreach level,$(LEVELS),$($(level)_CHECK_ODB)) $($(SAMPLER_PREFIX)_VIEW_FILES))
 	$(call start-timer,$(CHECKS)/targets)
 	$(call floorplan-check,lane,$(LANE_LEVEL),$(LANE_PREFIX),$(CHECKS)/targets)
-	$(call floorplan-check,filter,filter,FILTER,$(CHECKS)/targets)
+	$(call floorplan-check,filter,$(FILTER_LEVEL),$(FILTER_PREFIX),$(CHECKS)/targets)
 	$(call floorplan-check,sampler,$(SAMPLER_LEVEL),$(SAMPLER_PREFIX),$(CHECKS)/targets)
 	@TARGET_ODB=$(sampler_CHECK_ODB) SLVT_LIMIT=$(SLVT_LIMIT) KEEPOUT_SIZE=$(KEEPOUT_SIZE) \
 	KEEPOUT_IMAGES=$(CHECKS)/targets/keepout.txt FILTER_ORIENTATION=$(FILTER_ORIENTATION) \
@@ -209,7 +211,7 @@ endef
 # Flat timing session: $(call flat-session,check,corner,liberty,folder,top parasitics,log suffix,mode)
 define flat-session
 	SIGNOFF_MODE=$(7) FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_JOINT_INPUTS=$(FLAT_JOINT_INPUTS) FLAT_LIBERTY='$(3) $(SRAM_LIBERTY)' FLAT_TOP=sampler \
-	FLAT_NETLISTS='$(foreach level,$(LEVELS),$(4)/$(level).v)' FLAT_SDC=$(SAMPLER_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_NETLISTS='$(foreach level,$(LEVELS),$(4)/$(level).v)' FLAT_SDC=$($(SAMPLER_PREFIX)_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	FLAT_PARASITICS='$(foreach instance,$(FLAT_INSTANCES),$(instance) $(4)/$(patsubst u_%,%,$(instance:u_lane%=u_lane)).spef) top $(5)' \
 	$(call run-router,flow/scripts/flat_timing.tcl,$(4)/flat_$(7)_$(2)_$(1)$(6).txt)
 endef

@@ -153,6 +153,28 @@ dict for {cluster members} $clusters {
     }
   }
 }
+# Spare flops on the configuration clock's chain, where the level has them
+if {[info exists ::env(SPARE_CONFIG_FLOPS)]} {
+  for {set index 0} {$index < $::env(SPARE_CONFIG_FLOPS)} {incr index} {
+    set name spare_cfg_flop_$index
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "spare $name is missing"
+      continue
+    }
+    if {![string match "SDFH*" [[$inst getMaster] getName]] || ![$inst isPlaced]} {
+      fail "spare $name is not a placed scan flop"
+    }
+    if {![dict exists $on_chain $name] || [dict get $on_chain $name] != $::env(CONFIG_SCAN_CHAIN)} {
+      fail "spare flop $name is not on the configuration chain $::env(CONFIG_SCAN_CHAIN)"
+    }
+    if {[lsearch -exact $used $name] < 0 && ![tied_low [[$inst findITerm D] getNet]]} {
+      fail "D of spare flop $name is not tied"
+    }
+    dict incr counts config_flop
+  }
+}
+
 set summary {}
 dict for {kind count} $counts {
   lappend summary "$count $kind"
