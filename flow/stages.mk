@@ -1,11 +1,12 @@
 # Flow stages
 
 # Write a stamp whose content is the hash of the files and settings, and
-# touch it only when that hash changes: $(call content-stamp,stamp,files,settings)
+# touch it only when that hash changes: $(call content-stamp,stamp,files,settings). The hash goes to a file of
+# the shell's own, so that two builds that share a stamp, as CI's parallel groups do, never take each other's.
 define content-stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); printf '%s\n' '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "Inputs of $(1) changed"; fi
+	@{ sha256sum $(2); printf '%s\n' '$(3)'; } | sha256sum > $(1).new.$$$$$$$$; \
+	if cmp -s $(1).new.$$$$$$$$ $(1); then rm -f $(1).new.$$$$$$$$; else mv -f $(1).new.$$$$$$$$ $(1); echo "Inputs of $(1) changed"; fi
 endef
 
 .PHONY: FORCE
