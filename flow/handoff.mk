@@ -5,15 +5,15 @@ HANDOFF_LOGS := $(BUILD)/handoff_logs
 # Folder of the final layouts to hand off. Given as an absolute path, it matches no rule of the flow, so the
 # layouts are taken as they stand instead of being brought up to date first.
 HANDOFF_BUILD := $(BUILD)
-HANDOFF_SETS := closed revised compact compact_eco
+HANDOFF_SETS := closed revised compact compact_eco grade_1200
 HANDOFF_LEVELS := lane filter sampler
 HANDOFF_PARTITIONS := lane filter
 HANDOFF_TOP := sampler
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# Build folder of each design: the closed one, the revised one with the lane's ECO, the compact derivative and
-# the compact design after its metal-only change
+# Build folder of each design: the closed one, the revised one with the lane's ECO, the compact derivative, the
+# compact design after its metal-only change and the 1.2 GHz grade
 HANDOFF_FOLDER_closed_lane := lane
 HANDOFF_FOLDER_closed_filter := filter
 HANDOFF_FOLDER_closed_sampler := sampler
@@ -26,8 +26,14 @@ HANDOFF_FOLDER_compact_sampler := sampler_compact
 HANDOFF_FOLDER_compact_eco_lane := lane_compact_eco
 HANDOFF_FOLDER_compact_eco_filter := filter
 HANDOFF_FOLDER_compact_eco_sampler := sampler_compact_eco
+HANDOFF_FOLDER_grade_1200_lane := lane_1200
+HANDOFF_FOLDER_grade_1200_filter := filter_1200
+HANDOFF_FOLDER_grade_1200_sampler := sampler_1200
 handoff-source = $(HANDOFF_BUILD)/$(HANDOFF_FOLDER_$(1)_$(2))
-handoff-constraints = constraints/$(if $(filter revised_lane compact_lane compact_eco_lane,$(1)_$(2)),lane_eco,$(2)).sdc
+handoff-constraints = constraints/$(if $(filter grade_1200,$(1)),$(2)_1200,$(if $(filter revised_lane compact_lane compact_eco_lane,$(1)_$(2)),lane_eco,$(2))).sdc
+
+# Section of the specification that holds a set's partition budgets
+handoff-budget-section = $(if $(filter grade_1200,$(1)),Partition budgets at 833 ps,Partition budgets)
 
 # Cell Liberty of each corner, and the SRAMs' typical view in the lane
 HANDOFF_LIBERTY_slow := $(SLOW_LIBERTY)
@@ -56,7 +62,10 @@ $(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler,$(HANDOFF_BUILD)/lane,sampler))\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_eco,$(HANDOFF_BUILD)/lane_eco,sampler_eco))\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact,$(HANDOFF_BUILD)/lane_compact,sampler_compact))\
-  $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact_eco,$(HANDOFF_BUILD)/lane_compact_eco,sampler_compact_eco)))
+  $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact_eco,$(HANDOFF_BUILD)/lane_compact_eco,sampler_compact_eco))\
+  $(eval $(call handoff-view,sampler,$(corner),$(HANDOFF_BUILD)/sampler_1200,sampler_1200,\
+    $(foreach partition,lane filter,$(HANDOFF_BUILD)/$(partition)_1200/views/$(partition)_$(call view-corner,$(corner)).lib) \
+    $(VIEW_INPUTS) constraints/sampler_1200.sdc)))
 
 # Partition views of layouts taken as they stand, made from the final database where one is missing or older.
 # The flow's own rules cover the build folder. The compact lane's copy of the closed lane's constraints is
@@ -67,7 +76,9 @@ $(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call handoff-view,filter,$(corner),$(HANDOFF_BUILD)/filter,filter,))\
   $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_eco,lane_eco,))\
   $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_compact,lane_compact,$(HANDOFF_BUILD)/lane_compact/views/lane.sdc))\
-  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_compact_eco,lane_compact_eco,$(HANDOFF_BUILD)/lane_compact_eco/views/lane.sdc)))
+  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_compact_eco,lane_compact_eco,$(HANDOFF_BUILD)/lane_compact_eco/views/lane.sdc))\
+  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_1200,lane_1200,))\
+  $(eval $(call handoff-view,filter,$(corner),$(HANDOFF_BUILD)/filter_1200,filter_1200,)))
 $(HANDOFF_BUILD)/lane_compact/views/lane.sdc $(HANDOFF_BUILD)/lane_compact_eco/views/lane.sdc:
 	mkdir -p $(@D)
 	cp constraints/lane.sdc $@.new
@@ -134,7 +145,7 @@ $$(HANDOFF_SDC_$(1)_$(2)) &: $(HANDOFF_LOGS)/$(1)/$(2)/arrival_slow.txt $(HANDOF
 # A partition's rows of the specification's budget table
 $(HANDOFF)/$(1)/$(2)/$(2)_budget.csv: doc/spec.rst flow/scripts/handoff_budgets.py
 	mkdir -p $$(@D)
-	python3 flow/scripts/handoff_budgets.py doc/spec.rst $(2) $$@.new
+	python3 flow/scripts/handoff_budgets.py --section '$(call handoff-budget-section,$(1))' doc/spec.rst $(2) $$@.new
 	mv $$@.new $$@
 endef
 
@@ -142,6 +153,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,closed,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,revised,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,compact,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,compact_eco,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,grade_1200,$(level))))
 
 # The revised and compact designs carry the closed filter
 $(HANDOFF)/revised/filter/%: $(HANDOFF)/closed/filter/%
@@ -217,7 +229,7 @@ endef
 
 # Views that a chip team takes of each design. The closed lane's budgets, which the top was built for, are
 # timed against every lane.
-HANDOFF_BUDGET_FOLDERS := $(addprefix $(HANDOFF_BUILD)/,lane lane_eco lane_compact lane_compact_eco)
+HANDOFF_BUDGET_FOLDERS := $(addprefix $(HANDOFF_BUILD)/,lane lane_eco lane_compact lane_compact_eco lane_1200)
 .PHONY: handoff handoff-check handoff-fault handoff-budget handoff-budget-fault
 handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/final.v) $(HANDOFF_BUDGET_FOLDERS:%=%/final.spef)
 	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF)/%))
@@ -225,6 +237,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/f
 	$(call handoff-read,$(HANDOFF)/revised,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/revised)
 	$(call handoff-read,$(HANDOFF)/compact,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/compact)
 	$(call handoff-read,$(HANDOFF)/compact_eco,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/compact_eco)
+	$(call handoff-read,$(HANDOFF)/grade_1200,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/grade_1200)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane,$(HANDOFF_LOGS)/budget/closed_lane)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/closed_lane_eco)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_compact,$(HANDOFF_LOGS)/budget/closed_lane_compact)
@@ -232,6 +245,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/f
 	$(call handoff-budget-run,$(HANDOFF)/revised,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/revised_lane_eco)
 	$(call handoff-budget-run,$(HANDOFF)/compact,lane,$(HANDOFF_BUILD)/lane_compact,$(HANDOFF_LOGS)/budget/compact_lane_compact)
 	$(call handoff-budget-run,$(HANDOFF)/compact_eco,lane,$(HANDOFF_BUILD)/lane_compact_eco,$(HANDOFF_LOGS)/budget/compact_eco_lane_compact_eco)
+	$(call handoff-budget-run,$(HANDOFF)/grade_1200,lane,$(HANDOFF_BUILD)/lane_1200,$(HANDOFF_LOGS)/budget/grade_1200_lane_1200)
+	$(call handoff-budget-run,$(HANDOFF)/grade_1200,filter,$(HANDOFF_BUILD)/filter_1200,$(HANDOFF_LOGS)/budget/grade_1200_filter_1200)
 	@echo "$@: PASS"
 
 # Check a hand-off folder without building it

@@ -6,22 +6,19 @@ import csv
 import re
 import sys
 
-SECTION = "Partition budgets"
-
-
 def is_underline(line):
     return re.fullmatch(r"-{3,}|~{3,}|={3,}", line.strip()) is not None
 
 
-def table_rows(lines):
+def table_rows(lines, section):
     # Find the section, then the first list table before the next title
     start = None
     for number, line in enumerate(lines[:-1]):
-        if line.strip() == SECTION and is_underline(lines[number + 1]):
+        if line.strip() == section and is_underline(lines[number + 1]):
             start = number + 2
             break
     if start is None:
-        sys.exit(f"no section '{SECTION}' in the specification")
+        sys.exit(f"no section '{section}' in the specification")
     table = None
     for number in range(start, len(lines)):
         if lines[number].startswith(".. list-table::"):
@@ -30,7 +27,7 @@ def table_rows(lines):
         if number + 1 < len(lines) and is_underline(lines[number + 1]):
             break
     if table is None:
-        sys.exit(f"no list table in the section '{SECTION}'")
+        sys.exit(f"no list table in the section '{section}'")
 
     # Read rows and cells until the indentation ends, joining wrapped cell lines
     rows = []
@@ -48,22 +45,23 @@ def table_rows(lines):
         elif line.strip() and rows and not line.strip().startswith(":"):
             rows[-1][-1] += " " + line.strip()
     if not rows or header_rows != 1:
-        sys.exit(f"the table of '{SECTION}' has no rows or not one header row")
+        sys.exit(f"the table of '{section}' has no rows or not one header row")
     if any(len(row) != len(rows[0]) for row in rows):
-        sys.exit(f"the rows of the table of '{SECTION}' differ in length")
+        sys.exit(f"the rows of the table of '{section}' differ in length")
     return rows[0], rows[1:]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--section", default="Partition budgets")
     parser.add_argument("specification")
     parser.add_argument("partition")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
     with open(arguments.specification, encoding="utf-8") as source:
-        header, rows = table_rows(source.read().splitlines())
-    print(f"Budget table: {len(rows)} rows in '{SECTION}' of {arguments.specification}")
+        header, rows = table_rows(source.read().splitlines(), arguments.section)
+    print(f"Budget table: {len(rows)} rows in '{arguments.section}' of {arguments.specification}")
 
     # Keep the rows whose ports cell names the partition first
     kept = [row for row in rows if row[0].split()[0] == arguments.partition]
