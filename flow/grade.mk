@@ -176,9 +176,10 @@ verify-1200: $(GRADE_SOURCE)/done
 	exit $$status
 
 # Named paths of the grade at both corners: the index cycle's two endpoints in the lane, and pix_ready into the
-# rebuilt skid buffer at the top
+# rebuilt skid buffer and the core clock's two synchronizers, whose resolution time sets their MTBF, at the top
 LANE_1200_PATHS := address:to:register:*u_ram.u_sram dx:to:register:*u_index.dx*
-SAMPLER_1200_PATHS := pix_ready:from:port:pix_ready
+SAMPLER_1200_PATHS := pix_ready:from:port:pix_ready request_synchronizer:to:register:*u_request_synchronizer.stage2* \
+                      reset_synchronizer:to:register:*u_core_reset.u_synchronizer.stage2*
 define grade-paths
 $$($(1)_BUILD)/paths.txt: $$($(1)_BUILD)/final.odb flow/scripts/report_paths.tcl $$($(2)_SDC) $$($(1)_VIEWS)
 	$$(foreach corner,SS:$(2)_LIBERTY FF:$(2)_FAST_LIBERTY,\
