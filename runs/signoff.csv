@@ -13,6 +13,20 @@ filter,setup_slack_ns,0.016499
 filter,synth_cells,12282
 filter,timed_endpoints,7566
 filter,wire_length_um,53345.4
+filter_1200,bench_cycles,2060
+filter_1200,bench_latency_cycles,8
+filter_1200,cell_area_um2,2056.58
+filter_1200,core_area_um2,3267.14
+filter_1200,die_area_um2,3391.77
+filter_1200,excepted_endpoints,0
+filter_1200,exceptions,2
+filter_1200,hold_slack_ns,0.002111
+filter_1200,period_ns,0.833
+filter_1200,power_mw,9.0219
+filter_1200,setup_slack_ns,0.009145
+filter_1200,synth_cells,12846
+filter_1200,timed_endpoints,7550
+filter_1200,wire_length_um,55633.7
 lane,bench_cycles,2066
 lane,bench_latency_cycles,14
 lane,cell_area_um2,2755.1
@@ -28,6 +42,20 @@ lane,setup_slack_ns,0.026874
 lane,synth_cells,17046
 lane,timed_endpoints,10920
 lane,wire_length_um,98359.1
+lane_1200,bench_cycles,2066
+lane_1200,bench_latency_cycles,14
+lane_1200,cell_area_um2,2970.65
+lane_1200,core_area_um2,6853.77
+lane_1200,die_area_um2,7232.85
+lane_1200,excepted_endpoints,0
+lane_1200,exceptions,2
+lane_1200,hold_slack_ns,0.009122
+lane_1200,period_ns,0.833
+lane_1200,power_mw,27.2397
+lane_1200,setup_slack_ns,0.049396
+lane_1200,synth_cells,18364
+lane_1200,timed_endpoints,11158
+lane_1200,wire_length_um,106316
 lane_compact,bench_cycles,2066
 lane_compact,bench_latency_cycles,14
 lane_compact,cell_area_um2,2830.31
@@ -88,6 +116,24 @@ sampler,setup_slack_ns,0.065808
 sampler,synth_cells,3827
 sampler,timed_endpoints,8216
 sampler,wire_length_um,195092
+sampler_1200,bench_cycles,24409
+sampler_1200,bench_latency_cycles,23
+sampler_1200,bench_pixels_per_cycle,1
+sampler_1200,bench_workload_end_ns,20300.2
+sampler_1200,bench_workload_start_ns,16865.9
+sampler_1200,cell_area_um2,1680.83
+sampler_1200,core_area_um2,48540.9
+sampler_1200,die_area_um2,49047.1
+sampler_1200,excepted_endpoints,304
+sampler_1200,exceptions,11
+sampler_1200,hold_slack_ns,0.009799
+sampler_1200,max_delays_ns,15.833
+sampler_1200,period_ns,0.833
+sampler_1200,power_mw,120.623
+sampler_1200,setup_slack_ns,0.061021
+sampler_1200,synth_cells,3982
+sampler_1200,timed_endpoints,8584
+sampler_1200,wire_length_um,206827
 sampler_compact,bench_cycles,22087
 sampler_compact,bench_latency_cycles,23
 sampler_compact,bench_pixels_per_cycle,1
