@@ -43,16 +43,16 @@ step grade-source make grade-source
 group_models() {
   step model python3 model/test_model.py
   step model-eco python3 build/eco/src/model/test_model.py
-  step model-eco-range python3 build/eco_range/src/model/test_model.py
   for level in lane filter sampler; do
     signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/function-$level"
   done
 }
 
-# Benches and mutants of the revised designs, of the compact lane after the metal-only change and of the
-# grade's lane. The compact top's and the grade's top and filter benches take about six more minutes, which
+# Model checks of the full-range fix, and the benches and mutants of the revised designs, of the compact lane
+# after the metal-only change and of the grade's lane. The compact top's and the grade's top and filter benches take about six more minutes, which
 # CI has no room for, so only the whole sign-off runs them.
 group_functions() {
+  step model-eco-range python3 build/eco_range/src/model/test_model.py
   for level in lane_eco sampler_eco lane_compact_eco lane_1200; do
     signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/function-$level"
   done

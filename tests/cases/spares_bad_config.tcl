@@ -8,6 +8,7 @@ set flop [$block findInst spare_cfg_flop_0]
 if {$flop eq "NULL"} {
   error "no spare_cfg_flop_0 to damage"
 }
+[[$flop findITerm D] getNet] setDoNotTouch 0
 [$flop findITerm D] disconnect
 
 write_db $::env(BAD_ODB)
