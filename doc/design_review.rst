@@ -417,3 +417,75 @@ interface document, the ECO script or the sign-off configuration as stated.
      - The interface document and the known limits give each cause where
        it applies.
      - the white vectors of ``lane:clamp`` and ``sampler:formats``
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The findings G1 to G5 below were found in the plan of the 1.2 GHz grade
+before its first synthesis, against the requirements, the specification and
+the interface document, and changed the plan as stated. Smaller points were
+folded into it: partition budgets
+derived again for 805 ps, first-stage clock gates enabled from registers,
+the lanes' read-back into the register block and the filter's weight into a
+blend product known to fail, the RTL changes made as patches on a copy, the
+SRAMs taken at 3.4 mW, and the synchronizers' MTBF computed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - ``pix_ready`` into the skid buffer's entry clock gates has +60.2 ps
+       at 941 ps. With the 470 ps budget kept, 335 ps remain inside at
+       833 ps, about -48 ps, and no added stage helps a handshake input.
+     - The skid buffer is rebuilt so that ``pix_ready`` reaches only
+       multiplexer selects and register inputs, never a clock gate's enable
+       (``grade/04_skid_buffer.patch``). The budget stays.
+     - the named path from ``pix_ready`` on the routed ``sampler_1200``
+       (``paths.txt``); the stall runs of the grade's sampler bench; the
+       fault that drops ``pix_ready`` from the output register's select,
+       which the bench must catch
+   * - G2
+     - medium
+     - Adding one lane stage fails the sampler bench's exact-latency check
+       (24 against ``LATENCY`` 23) and its in-flight check (31 against
+       ``MAX_IN_FLIGHT`` 30).
+     - A stage would change ``LATENCY`` of all three benches,
+       ``LANE_LATENCY`` and ``MAX_IN_FLIGHT`` in the grade's copies by one
+       patch and nothing else. No stage was needed, so the grade's benches
+       are the fixed sources' benches unchanged and no such patch exists.
+     - the grade's benches at the latencies of the compact design (14 and 23)
+   * - G3
+     - medium
+     - The package constants do not move the stages. A convergence constant
+       of 1 would blend quad k's texels with quad k-1's weights and tag.
+     - Each stage would be an edit at a named place with its constant in the
+       same patch. No stage was added and no constant changed.
+     - the tag check on every pixel of the grade's sampler bench
+   * - G4
+     - medium
+     - The index cycle's 47 ps at 833 ps rests on one placement. Another run
+       of the same netlist gave 104 ps at 941 ps (-4 ps at 833), and the
+       ``dx`` registers had 22 ps less.
+     - The clamp's range compare and the leading-slot search are registered
+       flags of the matrix sum stage from the start
+       (``grade/01_lane_index_flags.patch``). The status bits keep reading
+       the result register, and both ``addr_in`` and ``dx`` are timed.
+     - the named paths to ``addr_in`` and ``dx`` on the routed ``lane_1200``
+       (``paths.txt``); the result register check of ``make verify-1200``
+   * - G5
+     - medium
+     - The compact outline has 1.34 um of spare width at the filter channel,
+       while one lane stage needs about 1.7 um a lane.
+     - The grade was counted at the 833 ps synthesis first. No stage was
+       added, but the lane grew by 148.5 um² of cells and the filter by
+       50.3 um², beyond what the compact outline holds at 54% and 60%, so a
+       2:1 outline was derived with the same pin edges and order.
+     - the outline derivation in the specification; the floorplan checks and
+       the pin order check of ``make verify-1200``

@@ -127,12 +127,13 @@ so you need not load them again after one.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of four designs from their final
+``make handoff`` collects the views of five designs from their final
 layouts. The closed design goes into ``build/handoff/closed/LEVEL/``, the
 revised design, which is the closed design with the late change made to the
 lane, into ``build/handoff/revised/LEVEL/``, the compact design into
-``build/handoff/compact/LEVEL/`` and the compact ECO design into
-``build/handoff/compact_eco/LEVEL/``. LEVEL is ``sampler`` for the block and
+``build/handoff/compact/LEVEL/``, the compact ECO design into
+``build/handoff/compact_eco/LEVEL/`` and the 1.2 GHz grade into
+``build/handoff/grade_1200/LEVEL/``. LEVEL is ``sampler`` for the block and
 ``lane`` or ``filter`` for a partition. Like the other targets, it first
 brings each final layout up to date. To take the layouts of a build folder as
 they stand, name the folder by its absolute path in ``HANDOFF_BUILD``. A
@@ -150,21 +151,25 @@ down through the hierarchy and for work on a partition.
      - Revised design
      - Compact design
      - Compact ECO design
+     - 1.2 GHz grade
    * - ``lane``
      - ``build/lane``, ``constraints/lane.sdc``
      - ``build/lane_eco``, ``constraints/lane_eco.sdc``
      - ``build/lane_compact``, ``constraints/lane_eco.sdc``
      - ``build/lane_compact_eco``, ``constraints/lane_eco.sdc``
+     - ``build/lane_1200``, ``constraints/lane_1200.sdc``
    * - ``filter``
      - ``build/filter``, ``constraints/filter.sdc``
      - the same files as the closed design
      - the same files as the closed design
      - the same files as the closed design
+     - ``build/filter_1200``, ``constraints/filter_1200.sdc``
    * - ``sampler``
      - ``build/sampler``, ``constraints/sampler.sdc``
      - ``build/sampler_eco``, ``constraints/sampler.sdc``
      - ``build/sampler_compact``, ``constraints/sampler.sdc``
      - ``build/sampler_compact_eco``, ``constraints/sampler.sdc``
+     - ``build/sampler_1200``, ``constraints/sampler_1200.sdc``
 
 The revised top has the closed top's database, netlist and SPEF, because the
 top is not changed. Its GDS has the revised lane merged in, and its Liberty
@@ -311,7 +316,10 @@ partition is held to the closed partition's figures at its clock pin.
 ``make handoff`` therefore times the closed lane's budget file against the
 final netlist and SPEF of the closed, the revised and the compact lane, and
 the revised and compact sets' own budget files against their own lanes. One
-lane budget thus holds for every lane of the release. The generator checks
+lane budget thus holds for every lane of the release at 941 ps. The 1.2 GHz
+grade has budgets of its own at 833 ps (specification, partition budgets at
+833 ps), and its lane and filter budget files are timed against its own
+lane and filter. The generator checks
 that the constraints give every port of each row of the specification's table
 the outside budget of that row, and stops if one differs. A row that names no
 port covers the functional ports of its direction, since the table gives no
@@ -370,6 +378,62 @@ an input or to an output, setup at SS or hold at FF.
    * - ``make handoff-budget-fault``
      - the closed lane's budget with 300 ps more outside for the texel
        inputs, which must fail
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade has the function, ports, registers, pin edges and pin
+order of the compact ECO design, and runs ``clk`` at 833 ps. Everything on
+this page holds for it except what the table below gives. The port budgets
+keep their values in nanoseconds, so the chip's wires and flip-flops at the
+links need no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact ECO design
+     - 1.2 GHz grade
+   * - ``clk``
+     - 941 ps
+     - 833 ps
+   * - outline
+     - 303.48 x 151.74 um (46,050.1 um²)
+     - 313.2 x 156.6 um (49,047.1 um²)
+   * - keep-out
+     - (91.142, 65.87) to (111.142, 85.87) um
+     - (94.382, 68.3) to (114.382, 88.3) um
+   * - pins
+     - on the edges above
+     - on the same edges in the same order, at positions of their own
+   * - latency, texel in to pixel out
+     - 23 edges, 21.6 ns
+     - 23 edges, 19.2 ns
+   * - register actions that wait for the lanes (commit, ``STATUS`` write,
+       coefficient access)
+     - as the interface document gives
+     - one ``clk`` edge longer; a ``STATUS`` read returns the flags as they
+       stood one ``clk`` edge earlier
+   * - power at SS, with each SRAM at 3 or 3.4 mW
+     - 105.3 mW
+     - 120.6 mW
+   * - static drop of the top's mesh, VDD
+     - 1.57%
+     - 1.83%
+   * - spare flip-flops on ``cfg_clk``
+     - none
+     - four in the west strip, on chain 22
+   * - hand-off set
+     - ``build/handoff/compact_eco``
+     - ``build/handoff/grade_1200``
+
+The chip floorplan therefore needs a site 9.72 um wider and 4.86 um taller
+for this grade than for the compact one, with the links on the same edges.
+The bumps keep their pitch and columns, and their rows are centred on the
+die (specification, 1.2 GHz grade). Each scan chain is as long as in the
+compact design but for chain 22, which carries the four ``cfg_clk`` spare
+flip-flops, and the filter's chains, which carry the filter's nine spare
+flip-flops. Take the chain lengths from the grade's netlist.
 
 Known limits
 ------------

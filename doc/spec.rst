@@ -845,6 +845,362 @@ register block's shadow registers on ``clk`` stand in the west strip too, so
 the pool holds no spare flip-flop on ``cfg_clk``. The compact lane's outline,
 pins and blocked corner, and the top's floorplan, stay as released in 1.1.
 
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade is a faster bin of the compact design after its full-range
+luma fix, for parts whose shader multiprocessors run at 1.2 GHz and take one
+pixel a cycle there. Its function, pixels, registers and reference model are
+those of the compact design with the fix. The core clock is 833 ps, and every
+other target of this specification holds unchanged: the corners, derates and
+uncertainty, the port budgets in nanoseconds, the latency limits, the
+utilization targets, the 12 um channels, the SLVT share, the drop shares,
+the routing layers, the keep-out, scan and clock gating. The grade is built
+afresh from RTL, as patches in ``grade/`` on a copy of the fixed sources
+(``make grade-source``), so the luma fix is in its RTL and not made in
+spares. Its levels are ``lane_1200``, ``filter_1200`` and ``sampler_1200``.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk`` in ``func``
+     - 833 ps, 805 ps after the 28 ps setup uncertainty
+   * - ``cfg_clk`` in ``func``, every clock in ``shift``
+     - 5 ns and 10 ns, as for the other designs
+   * - texel link
+     - 376 ps outside, 429 ps left inside
+   * - pixel link
+     - 470 ps outside, 335 ps left inside
+   * - register port
+     - 2.5 ns outside, on ``cfg_clk``
+   * - scan ports in ``func``
+     - 250 ps, 30% of the period as before
+
+The link budgets stay in nanoseconds because they are the chip's own wires
+and flip-flops, so the grade's top keeps less of the cycle at its pins than
+the compact top did. ``pix_ready`` has 335 ps inside, which leaves no room
+for a clock gate's enable behind it (see the skid buffer below).
+
+Partition budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets share the 805 ps in the same way as at 941 ps. The inside shares
+keep about what each partition's pin-to-register and register-to-pin paths
+took at 941 ps, and the top's share shrinks by the 108 ps that the clock
+loses. One lane budget holds in all four placements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside (input or output delay)
+     - Kept inside the partition
+   * - lane ``texel_*``, ``config_*`` inputs
+     - 400 ps
+     - 405 ps
+   * - lane ``advance``, ``rst_n``
+     - 620 ps
+     - 185 ps
+   * - lane outputs
+     - 560 ps
+     - 245 ps
+   * - filter inputs and outputs
+     - 620 ps
+     - 185 ps
+
+The filter's scan enable keeps half the period, 416 ps. Hold budgets are
+those of the other designs.
+
+Structure at 833 ps
+~~~~~~~~~~~~~~~~~~~
+
+The grade was first synthesized and placed at 833 ps from the fixed sources
+alone, and the paths that missed or came close were read there and after
+routing (see the run records). No pixel stage is needed: the lane's worst
+placed path had 17 ps and the routed lane 44 ps, and the filter's blend
+product kept 10 ps once its first-stage gate was fixed. The changes below are
+structural, each an edit at a named place in ``grade/``, and none moves a
+package latency constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Place
+     - Change
+   * - ``01_lane_index_flags``
+     - ``lane_matrix`` (stage 5), ``lane_index``
+     - The clamp's range compare (sign, integer bits) and the index's
+       leading-slot search move ahead of the matrix result register, as
+       registered flags: ``below_range``, ``above_range`` and a one-hot
+       ``leading`` slot per channel, whose top slot is decoded from the
+       result register's top fraction bit so that the register keeps its
+       full width. The index and ``dx`` alignment decode the one-hot slot,
+       and the clamped fraction is a select by the registered flags. The
+       out-of-range flags still read the result register.
+   * - ``02_lane_input_gates``
+     - ``lane`` (``u_input_gate``), ``lane_config``
+     - The input register's gate opens on the registered ``advance`` alone,
+       and ``texel_valid`` selects between the new and the held texel. The
+       command register loads under the free-running clock with
+       ``config_valid`` as its select. Neither gate enable comes from a pin.
+   * - ``03_filter_input_gate``
+     - ``filter`` (``g_stage_gate[1]``)
+     - The input stage's gate opens on the registered ``advance`` alone, and
+       ``weight_valid`` selects between the new and the held quad.
+   * - ``04_skid_buffer``
+     - ``sampler_output``
+     - Every arriving pixel is written into the entry under the write
+       pointer, which moves only on a push, and the output register's gate
+       opens whenever a pixel waits or arrives, with ``output_free`` as the
+       select between the next and the held pixel. ``pix_ready`` reaches
+       only selects and register inputs.
+   * - ``05_register_read_stage``
+     - ``sampler_config``
+     - The selected lane's coefficient word passes a read stage register in
+       the settle cycles of a read, and the settle wait is one edge longer
+       (``LANE_SETTLE_LAST`` 3 to 4). The status read takes the lanes' flags
+       through a register of their own.
+
+The first four take clock-gate enables off input pins and a long search off
+the index cycle. The input registers keep their values while no valid data
+arrives, as before, so every register holds what it held in the compact
+design. The fifth splits the route from the lanes to the register block,
+which is the longest wire of the top, and is not in the pixel path. It makes
+every action that waits for the lanes to settle (commit, status clear,
+coefficient write and read) one ``clk`` edge longer, and a ``STATUS`` read
+returns the flags as they stood one edge earlier. Both lie well inside the
+register port's timing, which counts in ``cfg_clk`` cycles.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Edges
+     - Limit
+   * - lane
+     - 14
+     - 18
+   * - filter
+     - 8
+     -
+   * - top output
+     - 1
+     -
+   * - texel in to pixel out
+     - 23
+     - 31
+
+No stage is added, so the package constants, the weight delay line and the
+benches' latency constants are those of the compact design, and the grade's
+benches are the fixed sources' benches unchanged.
+
+Outline
+~~~~~~~
+
+No stage is added, but synthesis at 833 ps maps the lane and the filter to
+larger and faster cells. In the first synthesis with the grade's patches the
+lane's 18,421 cells take 2,801.8 um² with scan flip-flops, 148.5 um² (5.6%) more than the compact lane's 2,653.3 um², and
+fill 57.0% of the compact lane's free area. Held at 54%, they need 275 um² of
+core more, 2.5 um of width in each lane and 5.0 um across the two lane
+columns, while the compact top has 1.34 um to spare at the filter channel
+(5.34 um against its 4 um minimum). The filter's 1,959.1 um², 50.3 um² more than the
+closed filter's, fill 61.5% of its core. The compact outline therefore does not hold the grade
+at its utilization targets, and a 2:1 outline is derived again, with the
+compact floorplan's arrangement, strips, channels, pin edges and pin order.
+
+The lane keeps the compact lane's 226 rows, SRAM columns and 10 um blocked
+corner, and grows in width only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - cell area with scan flip-flops, at 54%
+     - 2,801.8 um² / 0.54 = 5,188.5 um²
+   * - three SRAMs with 2.16 um and 1.08 um halos
+     - 1,345.8 um²
+   * - corner blockage of 36.72 x 10 um, inside the 1.08 um margin
+     - 35.64 x 8.92 um = 317.9 um²
+   * - core area
+     - 6,852.2 um²
+   * - core height
+     - 61.02 um (226 rows)
+   * - core width, 6,852.2 / 61.02 rounded up to a site
+     - 112.32 um
+   * - die, with a 1.08 um margin
+     - 114.48 x 63.18 um = 7,232.8 um²
+
+The filter is laid out afresh at 60%: 1,959.1 / 0.6 = 3,265.2 um² of core,
+57.24 um tall (212 rows) and 57.078 um wide, and a die of 58.158 x 58.32 um
+(3,391.8 um²) with the 0.54 um margin.
+
+Across the top, the 0.54 um margins, the 14.04 um west strip, two lanes and
+their 4 um channel, the filter and its 2 um halo need 308.24 um and a filter
+channel of at least 4 um. A core of 574 rows gives a die of 156.06 x 312.12
+um and a channel of 3.88 um, so the top takes 576 rows: a die of 313.2 x
+156.6 um (49,047.1 um²), 2,997.1 um² (6.5%) more than the compact top. Placed
+on the grid, the lane columns stand 4.008 um apart and the filter channel is
+4.92 um. The north and south strips are 12.58 um of core.
+The keep-out is centred at x = 104.382 um and y = 78.3 um, and spans (94.382,
+68.3) to (114.382, 88.3). The blocked corners of ``u_lane0`` and ``u_lane2``
+span x = 92.352 to 129.072 um, 2.03 um west of the keep-out and 2 um above
+and below it, as in the compact top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+   * - ``u_lane0``
+     - (14.592, 80.3)
+     - R0
+   * - ``u_lane1``
+     - (133.08, 80.3)
+     - MY
+   * - ``u_lane2``
+     - (14.592, 13.12)
+     - MX
+   * - ``u_lane3``
+     - (133.08, 13.12)
+     - R180
+   * - ``u_filter``
+     - (252.48, 49.14)
+     - R0
+
+The pins stand on the same edges, in the same order, as on the compact top,
+which ``make verify-1200`` checks on the final layouts. The chip floorplan
+therefore needs a die 9.72 um wider and 4.86 um taller for this grade, with
+the texel link, the pixel link and the register port where the compact top
+has them relative to its edges. The bumps keep their pitch and columns, and
+their rows are centred on the die: VDD pads at y = 7.5, 50.7, 93.9 and
+137.1 um, and VSS pads at 29.1, 72.3 and 115.5 um.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries the compact design's pool in its lane and top, on the same
+grids, and a pool of its own in the filter, which is laid out afresh. The
+top also carries four spare flip-flops on ``cfg_clk`` in the west strip,
+which the compact pool lacks (review finding F3): they stand in one row by
+the configuration chain's flops, with D tied low, each spliced into a link
+of chain 22 and clocked by ``cfg_clk`` ahead of the tree, so that a register
+fix in the register block has flip-flops of its own clock. The spare check
+of ``make verify-1200`` counts the pools on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare cells
+     - Spare area against free row space
+     - Largest distance from a cell to a cluster
+   * - lane
+     - 5 x 4
+     - 18 of 20 grid points
+     - 288
+     - 33.33 um² of 2,142.2 um² (1.56%)
+     - 22.2 um
+   * - filter
+     - 3 x 3
+     - 9
+     - 144
+     - 16.66 um² of 1,208.6 um² (1.38%)
+     - 19.0 um
+   * - top
+     - 10 x 5, and four ``cfg_clk`` flip-flops
+     - 27 of 50 grid points
+     - 432 and 5 (four flip-flops and their tie cell)
+     - 50.61 um² of 11,039.2 um² (0.46%), the ``cfg_clk`` cells apart
+     - 28.8 um
+
+Synchronizers
+~~~~~~~~~~~~~
+
+The core clock's two synchronizers, the request synchronizer of the register
+crossing and the core reset synchronizer, lose the 108 ps that the clock
+loses from their resolution time. The routed top gives the time left between
+the first and the second stage as the setup slack of that path at SS, with
+the uncertainty and derates taken off (named paths of ``make
+final-sampler_1200``): 654.1 ps for the request and 660.9 ps for the reset,
+against about 762 ps and 769 ps at 941 ps.
+
+The MTBF of a two-stage synchronizer is e^(t/τ) / (T_w · f_clk · f_data).
+The kit gives no metastability figures for its scan flip-flop, so τ and T_w
+are estimates: τ is taken between half and one FO4 delay of the kit's LVT
+inverter at SS (an FO4 of about 19 ps from its Liberty view), and T_w as
+20 ps. The request toggles at most twice for each register access, and an
+access takes at least 8 ``cfg_clk`` cycles, so f_data is at most 50 MHz,
+with f_clk = 1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - τ
+     - Request synchronizer, 50 MHz of requests
+     - Request synchronizer at 941 ps
+   * - 10 ps
+     - 7 x 10^14 years
+     - 3 x 10^19 years
+   * - 19 ps
+     - 24 years
+     - 6,900 years
+
+At one FO4 the figure at the port's full rate is short, because it assumes
+register traffic without pause. Software that writes the coefficients and
+the matrix at power-up and then reads ``STATUS`` a thousand times a second
+gives 2 x 10^3 request edges a second and 5.9 x 10^5 years. The reset
+synchronizer toggles only when a reset is applied, and at one reset a second
+its MTBF exceeds 10^9 years for either τ. Where the chip's register traffic
+is heavy and the kit's τ turns out near one FO4, a third stage in the request
+synchronizer adds one ``clk`` edge to each register access (see the known
+limits).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power is taken at SS on each bench's workload run at 833 ps, with each SRAM
+at 3.4 mW, 3 mW scaled to the faster clock. Figures that include the SRAMs
+are estimates, because their Liberty view is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Static drop, VDD
+     - Share of the 3% per rail
+   * - lane
+     - 27.2 mW
+     - 0.53%
+     - 0.6%
+   * - filter
+     - 9.0 mW
+     - 0.37%
+     - 0.6%
+   * - top, with its partitions
+     - 120.6 mW
+     - 1.83%
+     - 2.4%
+
+The top's drop and the worst partition's add to 2.36% on VDD and
+2.32% on VSS (``make verify-1200``), within 3%. The block draws
+1.15 times the compact ECO design's 105.3 mW, from the faster clock
+and the SRAMs' larger share, on a die 6.5% larger, so its drop stays within
+the shares with the compact design's grid and bump pitch.
+
 Known limits
 ------------
 
@@ -895,3 +1251,8 @@ the compact design after its metal-only change this holds for 10-bit
 full-range white too. In the other designs 10-bit full-range white stays
 below 1.0 and sets no flag.
 
+In the 1.2 GHz grade the synchronizers' MTBF rests on an estimate of the
+scan flip-flop's resolution constant, which the kit does not give. At one
+FO4 delay and register traffic at the port's full rate, the request
+synchronizer's MTBF is about 24 years. A third stage would add one ``clk``
+edge to each register access and was not added.

@@ -482,6 +482,66 @@ a working tree whose changes that commit then took in.
      - as the runs above
      - 0
      - 6,933, 46,050 (compact die)
+   * - grade-1
+     - a799ac4 (before)
+     - lane, filter
+     - the fixed sources at 833 ps, routed in the compact outlines
+     - lane 0 (+17.0 placed, +44.4 routed), filter -4.8 routed
+     - -4.8 (filter)
+     - +18.8 lane (SS)
+     - 0
+     - 0
+     - 6,933, 3,307 (die)
+   * - grade-2
+     - cca767f
+     - all three
+     - the grade's patches, routed in the compact outlines, flat timing
+     - 0 (+43.5 lane, +11.1 filter, +12.6 top; +14.3 flat)
+     - 0
+     - +9.9 lane, +3.5 filter, +9.1 top (FF)
+     - 0
+     - 0
+     - 6,933, 3,307, 46,050 (die)
+   * - grade-3
+     - bed0e7a (before)
+     - all three
+     - derived outline, routed
+     - 0 (+44.5 lane, +10.6 filter, +34.1 top)
+     - 0
+     - top -7.1 (FF), -10.3 (SS), from ``pix_ready``
+     - 1 (top)
+     - 0
+     - 7,233, 3,392, 49,047 (die)
+   * - grade-4
+     - bed0e7a
+     - sampler_1200
+     - ``pix_ready`` hold padded after the tree
+     - 0 (+19.6)
+     - 0
+     - -1.5 (FF), ``tex_data[1]``
+     - 1
+     - 0
+     - 49,047 (die)
+   * - grade-5
+     - 3a3c044
+     - sampler_1200
+     - texel and ``pix_ready`` hold padded after the tree, sign-off
+     - 0 (+17.8 flow, +7.7 sign-off)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 49,047 (die)
+   * - grade-6
+     - 45e79d0
+     - lane_1200, sampler_1200
+     - result register kept at full width, sign-off
+     - 0 (+49.4 lane, +61.0 top, sign-off)
+     - 0
+     - +9.1 lane, +9.8 top (FF)
+     - 0
+     - 0
+     - 7,233, 49,047 (die)
 
 Records
 -------
@@ -499,7 +559,9 @@ Records
   the compact design.
 - ``compact_eco.rst``: runs compact-eco-1 to -3, the luma fix as a
   metal-only change of the compact lane.
+- ``grade_1200.rst``: runs grade-1 to -6, the 1.2 GHz grade from its first
+  synthesis at 833 ps to sign-off.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
-  release runs of releases 1.0, 1.1 and 1.2.
+  release runs of releases 1.0 to 1.3.
 - ``own_checks.rst``: the project's own checks beyond sign-off.
 - ``function.rst``: benches, coverage and mutants.
