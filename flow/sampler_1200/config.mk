@@ -64,6 +64,7 @@ export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
 export TREE_SDC_FILE = $(SDC_FILE)
 
+
 # Hooks, the floorplan and outline of its own, the rest shared with the closed sampler
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sampler_compact/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sampler/scan.tcl
@@ -72,6 +73,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/sampler/grid.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/sampler/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sampler_1200/spares.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sampler/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sampler_1200/recover_threshold.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sampler/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/sampler_1200/clock_tree_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sampler/clock_balance.tcl
