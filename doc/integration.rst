@@ -416,10 +416,10 @@ links need no change.
        stood one ``clk`` edge earlier
    * - power at SS, with each SRAM at 3 or 3.4 mW
      - 105.3 mW
-     - 120.6 mW
+     - 120.1 mW
    * - static drop of the top's mesh, VDD
      - 1.57%
-     - 1.83%
+     - 1.82%
    * - spare flip-flops on ``cfg_clk``
      - none
      - four in the west strip, on chain 22

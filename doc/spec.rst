@@ -977,6 +977,15 @@ coefficient write and read) one ``clk`` edge longer, and a ``STATUS`` read
 returns the flags as they stood one edge earlier. Both lie well inside the
 register port's timing, which counts in ``cfg_clk`` cycles.
 
+Two steps of the top's flow are the grade's own. After the tree, each
+register behind ``pix_ready`` or a texel input that misses hold by the
+flow's margin doubled gets a buffer of its own, since ``pix_ready`` now
+reaches registers late in the top's tree, 0 ps after the mean arrival at
+the port, while the same net is setup-critical at registers early in the
+tree. After global routing, the setup slack beyond the flow's 30 ps margin
+is given back for power, to higher thresholds, smaller cells and fewer
+buffers, so that the top's SLVT share stays under 28%.
+
 Latency
 ~~~~~~~
 
@@ -1111,8 +1120,8 @@ of ``make verify-1200`` counts the pools on the final layouts:
      - 5 x 4
      - 18 of 20 grid points
      - 288
-     - 33.33 um² of 2,142.2 um² (1.56%)
-     - 22.2 um
+     - 33.33 um² of 2,235.1 um² (1.49%)
+     - 22.1 um
    * - filter
      - 3 x 3
      - 9
@@ -1123,8 +1132,8 @@ of ``make verify-1200`` counts the pools on the final layouts:
      - 10 x 5, and four ``cfg_clk`` flip-flops
      - 27 of 50 grid points
      - 432 and 5 (four flip-flops and their tie cell)
-     - 50.61 um² of 11,039.2 um² (0.46%), the ``cfg_clk`` cells apart
-     - 28.8 um
+     - 50.78 um² of 11,154.9 um² (0.46%), the ``cfg_clk`` cells apart
+     - 29.4 um
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -1191,13 +1200,13 @@ are estimates, because their Liberty view is typical only.
      - 0.37%
      - 0.6%
    * - top, with its partitions
-     - 120.6 mW
-     - 1.83%
+     - 120.1 mW
+     - 1.82%
      - 2.4%
 
-The top's drop and the worst partition's add to 2.36% on VDD and
+The top's drop and the worst partition's add to 2.35% on VDD and
 2.32% on VSS (``make verify-1200``), within 3%. The block draws
-1.15 times the compact ECO design's 105.3 mW, from the faster clock
+1.14 times the compact ECO design's 105.3 mW, from the faster clock
 and the SRAMs' larger share, on a die 6.5% larger, so its drop stays within
 the shares with the compact design's grid and bump pitch.
 

@@ -542,6 +542,16 @@ a working tree whose changes that commit then took in.
      - 0
      - 0
      - 7,233, 49,047 (die)
+   * - grade-7
+     - 51ebb27
+     - sampler_1200
+     - thresholds recovered after global routing, sign-off
+     - 0 (+33.6 flow, +38.6 sign-off)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 49,047 (die)
 
 Records
 -------
@@ -559,7 +569,7 @@ Records
   the compact design.
 - ``compact_eco.rst``: runs compact-eco-1 to -3, the luma fix as a
   metal-only change of the compact lane.
-- ``grade_1200.rst``: runs grade-1 to -6, the 1.2 GHz grade from its first
+- ``grade_1200.rst``: runs grade-1 to -7, the 1.2 GHz grade from its first
   synthesis at 833 ps to sign-off.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
   release runs of releases 1.0 to 1.3.

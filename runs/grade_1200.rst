@@ -4,8 +4,8 @@
 This record covers the runs that took the 1.2 GHz grade from its first
 synthesis at 833 ps to signed-off layouts: grade-1 (the fixed sources alone),
 grade-2 (the grade's patches in the compact outline), grade-3 (the derived
-outline), grade-4 and -5 (the top's hold at its link inputs) and grade-6 (the
-result register kept at full width). The plan is
+outline), grade-4 and -5 (the top's hold at its link inputs), grade-6 (the
+result register kept at full width) and grade-7 (the top's SLVT share). The plan is
 the specification's 1.2 GHz grade section, and its review findings are G1 to
 G5 in the design review. You rebuild the grade with ``make grade``, and its
 own checks with ``make verify-1200``.
@@ -183,6 +183,38 @@ flip-flops, 54.0% of the derived outline's free area.
 
 The lane's new timing views moved the top's tree, and the padding hook then
 found 93 registers short of its margin instead of 293.
+
+SLVT share of the top
+---------------------
+
+The own checks on grade-6 then failed the size targets on the top: ``SLVT is
+29.6% of the cells of sampler, over 28%``. The partitions stayed near 18%
+(lane) and 17% (filter). The top's SLVT cells were almost all buffers that
+setup repair put on the long strip and channel wires (1,695 ``BUFx2`` and
+1,567 ``BUFx3`` of 4,058 SLVT cells, against 2,038 SLVT cells on the compact
+top at 941 ps). The flow's own power recovery (``RECOVER_POWER``) stops in a
+session with two corners (``STA-0103 there are several scenes``), so grade-7
+(commit 51ebb27) recovers thresholds in a hook after global routing
+(``flow/sampler_1200/recover_threshold.tcl``), with the flow's 30 ps setup
+margin kept. It was asked for cells of the same footprint, but the recovery
+also removed buffers and rebuilt cones of logic, and the detailed router then
+routed the changed nets without guides, with no violation::
+
+    Thresholds: SLVT 29.4% of the top's cells before recovery
+    [INFO RSZ-0059] Removed 2330 buffers.
+    [INFO RSZ-0040] Inserted 74 buffers.
+    [INFO RSZ-0051] Resized 6437 instances: 2377 up, 0 up match, 2139 down, 1921 VT
+    [INFO RSZ-9903] Rebuilt 43 cones of logic
+    Thresholds: SLVT 3.0% of the top's cells after recovery
+    Thresholds: worst setup slack 30.6 ps, worst hold slack 10.2 ps
+
+The top's own standard cells fell from 13,694 to 11,358. Sign-off's
+``equiv`` check proves the final netlist, rebuilt cones included, equal to
+the synthesized one, and its ``rtl`` check matches it to the RTL.
+
+The routed top then gave +33.6 ps of setup at SS and +8.9 ps of hold at FF,
+with no overflow and no router violation, and ``pix_ready`` +50.4 ps of
+setup at SS and +9.6 ps of hold at FF.
 
 Pictures of the grade's top and lane are ``runs/sampler_1200/placed.png``,
 ``runs/sampler_1200/routed.png``, ``runs/lane_1200/placed.png`` and

@@ -121,19 +121,19 @@ sampler_1200,bench_latency_cycles,23
 sampler_1200,bench_pixels_per_cycle,1
 sampler_1200,bench_workload_end_ns,20300.2
 sampler_1200,bench_workload_start_ns,16865.9
-sampler_1200,cell_area_um2,1680.83
+sampler_1200,cell_area_um2,1551.14
 sampler_1200,core_area_um2,48540.9
 sampler_1200,die_area_um2,49047.1
 sampler_1200,excepted_endpoints,304
 sampler_1200,exceptions,11
-sampler_1200,hold_slack_ns,0.009799
+sampler_1200,hold_slack_ns,0.009952
 sampler_1200,max_delays_ns,15.833
 sampler_1200,period_ns,0.833
-sampler_1200,power_mw,120.623
-sampler_1200,setup_slack_ns,0.061021
+sampler_1200,power_mw,120.126
+sampler_1200,setup_slack_ns,0.038633
 sampler_1200,synth_cells,3982
 sampler_1200,timed_endpoints,8584
-sampler_1200,wire_length_um,206827
+sampler_1200,wire_length_um,200620
 sampler_compact,bench_cycles,22087
 sampler_compact,bench_latency_cycles,23
 sampler_compact,bench_pixels_per_cycle,1
