@@ -506,3 +506,59 @@ printed the estimate (``Parasitics of lane: estimated from ...``) and read
 parasitics beside it (seen failing with the compact ECO lane's SPEF moved
 away), and the figures above are from a run after
 ``make final-lane_compact_eco`` had extracted them again.
+
+The 1.2 GHz hierarchy
+---------------------
+
+``make verify-1200`` runs every check above on the grade's lane in all four
+placements, its filter and its top, flat timing a second time with the
+router's joint-input timing on, the spare check of all three levels with the
+top's ``cfg_clk`` spare flip-flops and a damaged copy of the top, and the
+top's pin edges and order against the compact top's final layout with a
+damaged copy (two texel pins swapped). The figures below are from the final
+layouts of grade-6 (lane) and grade-7 (top), in ps, joint inputs off / on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Worst
+     - Least across a boundary
+   * - func, SS, setup
+     - +22.4 / +22.0
+     - +35.0, lane status and read data into the read stage
+   * - func, FF, hold
+     - +2.1 / +2.1
+     - +27.9, texel distribution
+   * - shift, FF, hold
+     - +2.1 / +2.1
+     - +10.9, scan chains into the partitions
+
+No path misses with joint-input timing on or off. The worst hold in both
+modes is a scan link inside the filter (``compare_one`` into the ``SI`` of a
+``u_round`` register), +2.1 ps as in the filter's own sign-off. The other
+checks passed: the scan shift through all 23 chains (1,760 cycles, longest
+chain 812 flops, spare flip-flops included), the reset simulation on the
+grade's copy of the RTL, the targets (lane 57.7% of its free core, filter
+62.9%, SLVT 17.8% lane, 16.6% filter, 3.3% top; channels 4.008, 4.000 and
+4.920 um; the keep-out at (94.400, 68.300) to (114.400, 88.300) clear), the
+combined drop (2.350% VDD and 2.317% VSS: top 1.825% and 1.810%, lane 0.525%
+and 0.508%), the result register on the final lane, the cell counts (lane
+20,350, filter 14,381 and the top's own 10,921 logic cells, with 288, 144 and
+437 spare cells), and the spare and pin checks:
+
+.. code-block:: text
+
+   Spares: 27 clusters, 27 tielo, 54 inv, 54 nand2, 54 nor2, 54 aoi21, 54 aoi22, 27 oai21, 27 oai22, 27 xor2, 27 flop, 27 tiehi, 4 config_flop
+   spare-check-1200: PASS
+   spare-check-1200-fault: PASS (the damaged configuration spares failed the check)
+   Outline: (0, 0, 303480, 151740) and (0, 0, 313200, 156600), different
+   Pins: 224 on the north edge, order kept
+   Pins: 74 on the south edge, order kept
+   Pins: 125 on the west edge, order kept
+   pin-order-1200: PASS
+   pin-order-1200-fault: PASS (the swapped pins failed the check)
+
+The first run on grade-5 failed the result register check, and the second
+on grade-6 the SLVT target of the top (29.6%); both are in
+``runs/grade_1200.rst``.
