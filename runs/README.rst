@@ -552,6 +552,18 @@ a working tree whose changes that commit then took in.
      - 0
      - 0
      - 49,047 (die)
+   * - release-1.3
+     - 9b2552e
+     - all twelve
+     - ``make signoff`` with ``--release`` from a fresh clone, five designs
+       to GDS, sign-off, own checks and hand-off
+     - 0 (as release 1.2, and +49.4 lane, +9.1 filter, +38.6 top of the
+       grade, sign-off)
+     - 0
+     - as release 1.2, and +9.1, +2.1, +10.0 (FF)
+     - as the runs above
+     - 0
+     - 7,233, 3,392, 49,047 (grade die)
 
 Records
 -------

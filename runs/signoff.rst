@@ -1,6 +1,89 @@
 Sign-off runs
 =============
 
+Release 1.3 run
+---------------
+
+The release 1.3 run took commit 9b2552e from a fresh clone with an empty
+``build/`` and ran::
+
+    make -j3 signoff SIGNOFF_FLAGS=--release NUM_CORES=4
+
+It built the five designs to GDS, the 1.2 GHz grade's three levels from the
+grade's patched copy of the sources, ran ``signoff run --release`` on all
+twelve configurations, partitions first, and the five own-check targets.
+It ended with exit status 0 after 133.9 minutes, on a machine that a CI
+run of the same commit loaded for its first 12 minutes. Every final DEF was
+the same file as that of the working build folder, and those of the nine
+configurations of releases 1.0 to 1.2 the same as release 1.2's. The last
+lines of each report::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS lane_compact_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS filter_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+
+``record`` passed at all twelve. The nine earlier configurations gave the
+figures of release 1.2's run. The grade's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Drop (VDD, VSS)
+     - Power
+   * - ``lane_1200``
+     - SIGNOFF PASS, 30 checks
+     - +49.4
+     - +9.1
+     - 0.53%, 0.51%
+     - 27.2 mW
+   * - ``filter_1200``
+     - SIGNOFF PASS, 28 checks
+     - +9.1
+     - +2.1
+     - 0.37%, 0.37%
+     - 9.0 mW
+   * - ``sampler_1200``
+     - SIGNOFF PASS, 31 checks
+     - +38.6
+     - +10.0
+     - 1.82%, 1.81%
+     - 120.1 mW
+
+Setup is at SS and hold at FF at 833 ps, power on the workload run at SS
+with each SRAM at 3.4 mW. ``sampler_1200``'s ``faults`` ran both faults (the
+luma fix reverted, and ``pix_ready`` dropped from the skid buffer's output
+select), and the bench failed on each. ``make verify-1200`` passed as in
+``runs/own_checks.rst``.
+
+``make handoff`` then ran in the same clone in 14.6 minutes, exit status 0,
+and collected the five designs into ``build/handoff/closed/``,
+``revised/``, ``compact/``, ``compact_eco/`` and ``grade_1200/``. Every view
+of every set read in fresh sessions of the open tools (33 of 33 sessions a
+set), the closed lane's budget SDC passed against all four lanes of releases
+1.0 to 1.2, and the grade's own budget SDCs against the grade's lane and
+filter::
+
+    Budget SDC of lane from build/handoff/grade_1200, timed against build/lane_1200: PASS
+    PASS lane budget slow: setup: worst 41.1 ps, ports 46.7 ps
+    PASS lane budget fast: hold: worst 8.7 ps, ports 30.4 ps
+    Budget SDC of filter from build/handoff/grade_1200, timed against build/filter_1200: PASS
+    PASS filter budget slow: setup: worst 19.4 ps, ports 24.3 ps
+    PASS filter budget fast: hold: worst 2.1 ps, ports 12.1 ps
+    handoff: PASS
+
 Release 1.2 run
 ---------------
 
