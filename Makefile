@@ -11,7 +11,7 @@ include tools/tools.mk
 include flow/settings.mk
 include flow/stages.mk
 include flow/filter.mk flow/handoff.mk flow/lane.mk flow/sampler.mk flow/verify.mk flow/eco.mk flow/compact.mk \
-        flow/range.mk flow/spares.mk flow/compact_eco.mk flow/grade.mk
+        flow/range.mk flow/spares.mk flow/compact_eco.mk flow/grade.mk flow/accuracy.mk flow/accuracy_check.mk
 
 # Tests that run on every landing
 .PHONY: ci

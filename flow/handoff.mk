@@ -5,7 +5,7 @@ HANDOFF_LOGS := $(BUILD)/handoff_logs
 # Folder of the final layouts to hand off. Given as an absolute path, it matches no rule of the flow, so the
 # layouts are taken as they stand instead of being brought up to date first.
 HANDOFF_BUILD := $(BUILD)
-HANDOFF_SETS := closed revised compact compact_eco grade_1200
+HANDOFF_SETS := closed revised compact compact_eco grade_1200 grade_1200_eco
 HANDOFF_LEVELS := lane filter sampler
 HANDOFF_PARTITIONS := lane filter
 HANDOFF_TOP := sampler
@@ -13,7 +13,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
 # Build folder of each design: the closed one, the revised one with the lane's ECO, the compact derivative, the
-# compact design after its metal-only change and the 1.2 GHz grade
+# compact design after its metal-only change, the 1.2 GHz grade and the grade's curve accuracy revision
 HANDOFF_FOLDER_closed_lane := lane
 HANDOFF_FOLDER_closed_filter := filter
 HANDOFF_FOLDER_closed_sampler := sampler
@@ -29,11 +29,14 @@ HANDOFF_FOLDER_compact_eco_sampler := sampler_compact_eco
 HANDOFF_FOLDER_grade_1200_lane := lane_1200
 HANDOFF_FOLDER_grade_1200_filter := filter_1200
 HANDOFF_FOLDER_grade_1200_sampler := sampler_1200
+HANDOFF_FOLDER_grade_1200_eco_lane := lane_1200_eco
+HANDOFF_FOLDER_grade_1200_eco_filter := filter_1200
+HANDOFF_FOLDER_grade_1200_eco_sampler := sampler_1200_eco
 handoff-source = $(HANDOFF_BUILD)/$(HANDOFF_FOLDER_$(1)_$(2))
-handoff-constraints = constraints/$(if $(filter grade_1200,$(1)),$(2)_1200,$(if $(filter revised_lane compact_lane compact_eco_lane,$(1)_$(2)),lane_eco,$(2))).sdc
+handoff-constraints = constraints/$(if $(filter grade_1200 grade_1200_eco,$(1)),$(2)_1200,$(if $(filter revised_lane compact_lane compact_eco_lane,$(1)_$(2)),lane_eco,$(2))).sdc
 
 # Section of the specification that holds a set's partition budgets
-handoff-budget-section = $(if $(filter grade_1200,$(1)),Partition budgets at 833 ps,Partition budgets)
+handoff-budget-section = $(if $(filter grade_1200 grade_1200_eco,$(1)),Partition budgets at 833 ps,Partition budgets)
 
 # Cell Liberty of each corner, and the SRAMs' typical view in the lane
 HANDOFF_LIBERTY_slow := $(SLOW_LIBERTY)
@@ -65,6 +68,9 @@ $(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact_eco,$(HANDOFF_BUILD)/lane_compact_eco,sampler_compact_eco))\
   $(eval $(call handoff-view,sampler,$(corner),$(HANDOFF_BUILD)/sampler_1200,sampler_1200,\
     $(foreach partition,lane filter,$(HANDOFF_BUILD)/$(partition)_1200/views/$(partition)_$(call view-corner,$(corner)).lib) \
+    $(VIEW_INPUTS) constraints/sampler_1200.sdc))\
+  $(eval $(call handoff-view,sampler,$(corner),$(HANDOFF_BUILD)/sampler_1200_eco,sampler_1200_eco,\
+    $(foreach partition,lane_1200_eco/views/lane filter_1200/views/filter,$(HANDOFF_BUILD)/$(partition)_$(call view-corner,$(corner)).lib) \
     $(VIEW_INPUTS) constraints/sampler_1200.sdc)))
 
 # Partition views of layouts taken as they stand, made from the final database where one is missing or older.
@@ -78,7 +84,8 @@ $(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_compact,lane_compact,$(HANDOFF_BUILD)/lane_compact/views/lane.sdc))\
   $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_compact_eco,lane_compact_eco,$(HANDOFF_BUILD)/lane_compact_eco/views/lane.sdc))\
   $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_1200,lane_1200,))\
-  $(eval $(call handoff-view,filter,$(corner),$(HANDOFF_BUILD)/filter_1200,filter_1200,)))
+  $(eval $(call handoff-view,filter,$(corner),$(HANDOFF_BUILD)/filter_1200,filter_1200,))\
+  $(eval $(call handoff-view,lane,$(corner),$(HANDOFF_BUILD)/lane_1200_eco,lane_1200_eco,)))
 $(HANDOFF_BUILD)/lane_compact/views/lane.sdc $(HANDOFF_BUILD)/lane_compact_eco/views/lane.sdc:
 	mkdir -p $(@D)
 	cp constraints/lane.sdc $@.new
@@ -154,6 +161,12 @@ $(foreach level,lane sampler,$(eval $(call handoff-level,revised,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,compact,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,compact_eco,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,grade_1200,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,grade_1200_eco,$(level))))
+
+# The coefficient table that software loads into the revised grade, whose segment map differs
+HANDOFF_TABLES := $(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex
+$(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex: $(ACCURACY_TABLE)
+	$(handoff-copy)
 
 # The revised and compact designs carry the closed filter
 $(HANDOFF)/revised/filter/%: $(HANDOFF)/closed/filter/%
@@ -171,7 +184,7 @@ HANDOFF_SET_FILES := $(foreach level,$(HANDOFF_LEVELS),\
                          $(level)/$(level)$(suffix))) \
                      $(foreach partition,$(HANDOFF_PARTITIONS),$(partition)/$(partition)_budget.sdc \
                        $(partition)/$(partition)_budget.csv)
-HANDOFF_FILES := $(foreach set,$(HANDOFF_SETS),$(HANDOFF_SET_FILES:%=$(HANDOFF)/$(set)/%))
+HANDOFF_FILES := $(foreach set,$(HANDOFF_SETS),$(HANDOFF_SET_FILES:%=$(HANDOFF)/$(set)/%)) $(HANDOFF_TABLES)
 
 # Find a timing arc of a port against a clock in a Liberty file, with awk
 liberty-arc = /^ *pin\(/ { inside = index($$0, "pin(\"" port "\")") > 0 } \
@@ -228,8 +241,8 @@ define handoff-budget-run
 endef
 
 # Views that a chip team takes of each design. The closed lane's budgets, which the top was built for, are
-# timed against every lane.
-HANDOFF_BUDGET_FOLDERS := $(addprefix $(HANDOFF_BUILD)/,lane lane_eco lane_compact lane_compact_eco lane_1200)
+# timed against every lane at 941 ps, and the grade's against both lanes at 833 ps.
+HANDOFF_BUDGET_FOLDERS := $(addprefix $(HANDOFF_BUILD)/,lane lane_eco lane_compact lane_compact_eco lane_1200 lane_1200_eco)
 .PHONY: handoff handoff-check handoff-fault handoff-budget handoff-budget-fault
 handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/final.v) $(HANDOFF_BUDGET_FOLDERS:%=%/final.spef)
 	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF)/%))
@@ -238,6 +251,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/f
 	$(call handoff-read,$(HANDOFF)/compact,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/compact)
 	$(call handoff-read,$(HANDOFF)/compact_eco,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/compact_eco)
 	$(call handoff-read,$(HANDOFF)/grade_1200,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/grade_1200)
+	$(call handoff-read,$(HANDOFF)/grade_1200_eco,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/grade_1200_eco)
+	cmp $(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex $(ACCURACY_TABLE)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane,$(HANDOFF_LOGS)/budget/closed_lane)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/closed_lane_eco)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_compact,$(HANDOFF_LOGS)/budget/closed_lane_compact)
@@ -247,6 +262,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/f
 	$(call handoff-budget-run,$(HANDOFF)/compact_eco,lane,$(HANDOFF_BUILD)/lane_compact_eco,$(HANDOFF_LOGS)/budget/compact_eco_lane_compact_eco)
 	$(call handoff-budget-run,$(HANDOFF)/grade_1200,lane,$(HANDOFF_BUILD)/lane_1200,$(HANDOFF_LOGS)/budget/grade_1200_lane_1200)
 	$(call handoff-budget-run,$(HANDOFF)/grade_1200,filter,$(HANDOFF_BUILD)/filter_1200,$(HANDOFF_LOGS)/budget/grade_1200_filter_1200)
+	$(call handoff-budget-run,$(HANDOFF)/grade_1200,lane,$(HANDOFF_BUILD)/lane_1200_eco,$(HANDOFF_LOGS)/budget/grade_1200_lane_1200_eco)
+	$(call handoff-budget-run,$(HANDOFF)/grade_1200_eco,lane,$(HANDOFF_BUILD)/lane_1200_eco,$(HANDOFF_LOGS)/budget/grade_1200_eco_lane_1200_eco)
 	@echo "$@: PASS"
 
 # Check a hand-off folder without building it
