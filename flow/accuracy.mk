@@ -18,6 +18,9 @@ $(ACCURACY_SOURCE)/done: $(ACCURACY)/source.stamp $(GRADE_SOURCE)/done
 	for patch in $(ACCURACY_PATCHES); do echo "Applying $$patch"; patch -d $(ACCURACY_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 $(ACCURACY_SOURCE)/model/make_vectors.py $(ACCURACY_SOURCE)/tests/cases
 	cmp $(ACCURACY_SOURCE)/tests/cases/coefficient_table.hex $(ACCURACY_TABLE)
+	python3 $(ACCURACY_SOURCE)/model/coefficient_table.py --figures $(ACCURACY)/curve_map_table.txt --table $(ACCURACY_TABLE) \
+	  --released tests/cases/coefficient_table.hex > /dev/null
+	diff <(tail -n +2 $(ACCURACY)/curve_map_table.txt) <(tail -n +2 $(ACCURACY_TABLE:.hex=.txt))
 	touch $@
 
 .PHONY: accuracy-source
@@ -226,21 +229,21 @@ exceptions-check-fault: $(LANE_1200_ECO_BUILD)/removed.toml
 	@echo "$@: PASS (the list without its first cell failed the comparison)"
 
 # Spare pools of the revised lane and top, which the ECOs keep whole, and the filter's as the grade's
-ACCURACY_CHECKS := $(BUILD)/checks_1200_eco
+REVISION_CHECKS := $(BUILD)/checks_1200_eco
 .PHONY: spare-check-1200-eco pin-order-1200-eco
 spare-check-1200-eco:
 	$(call require,$(LANE_1200_ECO_BUILD)/final.odb $(filter_1200_BUILD)/final.odb $(SAMPLER_1200_ECO_BUILD)/final.odb)
-	$(call spare-check,lane_1200_eco,$(LANE_1200_ECO_BUILD)/final.odb,$(ACCURACY_CHECKS)/spares)
-	$(call spare-check,filter_1200,$(filter_1200_BUILD)/final.odb,$(ACCURACY_CHECKS)/spares)
-	$(call spare-check,sampler_1200_eco,$(SAMPLER_1200_ECO_BUILD)/final.odb,$(ACCURACY_CHECKS)/spares,,$(GRADE_CONFIG_SPARES))
+	$(call spare-check,lane_1200_eco,$(LANE_1200_ECO_BUILD)/final.odb,$(REVISION_CHECKS)/spares)
+	$(call spare-check,filter_1200,$(filter_1200_BUILD)/final.odb,$(REVISION_CHECKS)/spares)
+	$(call spare-check,sampler_1200_eco,$(SAMPLER_1200_ECO_BUILD)/final.odb,$(REVISION_CHECKS)/spares,,$(GRADE_CONFIG_SPARES))
 	@echo "$@: PASS"
 
 # The revised top's pins against the grade's: the same edges in the same order
 pin-order-1200-eco:
 	$(call require,$(sampler_1200_BUILD)/final.def $(SAMPLER_1200_ECO_BUILD)/final.def)
-	@mkdir -p $(ACCURACY_CHECKS)/pins
+	@mkdir -p $(REVISION_CHECKS)/pins
 	python3 tests/compare_pin_order.py $(sampler_1200_BUILD)/final.def $(SAMPLER_1200_ECO_BUILD)/final.def \
-	  | tee $(ACCURACY_CHECKS)/pins/pin_order.txt $(call or-fail,pin edges or order)
+	  | tee $(REVISION_CHECKS)/pins/pin_order.txt $(call or-fail,pin edges or order)
 	@echo "$@: PASS"
 
 # The project's own checks on the revised grade's hierarchy: scan shift, four-state reset, floorplan and size
@@ -255,8 +258,8 @@ ACCURACY_VERIFY = $(MAKE) --no-print-directory CHECKS=$(1) LANE_LEVEL=lane_1200 
 .PHONY: verify-1200-eco
 verify-1200-eco: $(ACCURACY_SOURCE)/done
 	status=0; \
-	$(call ACCURACY_VERIFY,$(ACCURACY_CHECKS)) verify || status=1; \
-	$(call ACCURACY_VERIFY,$(ACCURACY_CHECKS)/joint) flat-timing FLAT_JOINT_INPUTS=1 || status=1; \
+	$(call ACCURACY_VERIFY,$(REVISION_CHECKS)) verify || status=1; \
+	$(call ACCURACY_VERIFY,$(REVISION_CHECKS)/joint) flat-timing FLAT_JOINT_INPUTS=1 || status=1; \
 	for check in spare-check-1200-eco spare-check-1200-fault pin-order-1200-eco pin-order-1200-fault \
 	  $(LANE_1200_ECO_BUILD)/exceptions_check.txt exceptions-check-fault accuracy-check accuracy-check-fault; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
