@@ -34,6 +34,11 @@ define run-simulation
 	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 endef
 
+# Simulation of one bench run with its plusargs: $(call run-bench,file list,top,seed,plusargs)
+define run-bench
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) $(4)
+endef
+
 # Simulation of a netlist with the cells' timing checks and paths off:
 # $(call run-netlist-simulation,file list,top,seed)
 define run-netlist-simulation
