@@ -228,6 +228,22 @@ exceptions-check-fault: $(LANE_1200_ECO_BUILD)/removed.toml
 	! cmp -s $(LANE_1200_ECO_BUILD)/removed.toml $(ACCURACY)/checks/removed_bad.toml
 	@echo "$@: PASS (the list without its first cell failed the comparison)"
 
+# The two low dx bits and their copies stay on their chains with the index register's D pins tied low; the
+# grade's lane, whose index still loads them, must fail the same check
+.PHONY: dx-low-check dx-low-check-fault
+dx-low-check:
+	$(call require,$(LANE_1200_ECO_BUILD)/final.v)
+	python3 tests/check_result_register.py --dx-low-tied $(LANE_1200_ECO_BUILD)/final.v $(call or-fail,dx[1:0] flip-flops or ties)
+	@echo "$@: PASS"
+
+dx-low-check-fault:
+	$(call require,$(lane_1200_BUILD)/final.v)
+	@mkdir -p $(ACCURACY)/checks
+	@echo "The dx check on the grade's lane, which must fail"
+	! python3 tests/check_result_register.py --dx-low-tied $(lane_1200_BUILD)/final.v > $(ACCURACY)/checks/dx_low_fault.txt
+	@grep -q "^FAIL: D of .*u_index.dx\[0\] .* is not tied low" $(ACCURACY)/checks/dx_low_fault.txt $(call or-fail,the untied D pins were not caught)
+	@echo "$@: PASS (the grade's lane failed the check)"
+
 # Spare pools of the revised lane and top, which the ECOs keep whole, and the filter's as the grade's
 REVISION_CHECKS := $(BUILD)/checks_1200_eco
 .PHONY: spare-check-1200-eco pin-order-1200-eco
@@ -261,7 +277,8 @@ verify-1200-eco: $(ACCURACY_SOURCE)/done
 	$(call ACCURACY_VERIFY,$(REVISION_CHECKS)) verify || status=1; \
 	$(call ACCURACY_VERIFY,$(REVISION_CHECKS)/joint) flat-timing FLAT_JOINT_INPUTS=1 || status=1; \
 	for check in spare-check-1200-eco spare-check-1200-fault pin-order-1200-eco pin-order-1200-fault \
-	  $(LANE_1200_ECO_BUILD)/exceptions_check.txt exceptions-check-fault accuracy-check accuracy-check-fault; do \
+	  $(LANE_1200_ECO_BUILD)/exceptions_check.txt exceptions-check-fault dx-low-check dx-low-check-fault \
+	  accuracy-check accuracy-check-fault; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -283,3 +300,41 @@ runs/lane_1200_eco/removed.png: $(lane_1200_BUILD)/final.def $(LANE_1200_ECO_BUI
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/picture_changed.tcl
 	mv $@.new.png $@
 final-lane_1200_eco: runs/lane_1200_eco/removed.png
+
+# Two runs of the revision's sampler bench, each of which reads ID after reset and converts through the new
+# map: the exact vectors, which reach every used word of both curves, and the sustained workload. The bench
+# prints BENCH PASS at the end of a run that passed.
+ACCURACY_BENCH := $(ACCURACY)/bench
+ACCURACY_BENCH_RUNS := exact:11 workload:1
+ACCURACY_BENCH_RTL := $(addprefix $(ACCURACY_SOURCE)/,$(SAMPLER_RTL) $(filter-out $(SAMPLER_RTL),$(LANE_RTL) $(FILTER_RTL)))
+define accuracy-bench-files
+	mkdir -p $(2)
+	{ ls $(ACCURACY_SOURCE)/tb/models/*.sv; echo $(ACCURACY_BENCH_RTL) $(1) | tr ' ' '\n'; } > $(2)/files.f
+endef
+define accuracy-bench-run
+	$(call run-bench,$(1)/files.f,sampler_tb,$(word 2,$(subst :, ,$(2))),+test=$(word 1,$(subst :, ,$(2))) +seed=$(word 2,$(subst :, ,$(2)))) \
+	  > $(1)/$(word 1,$(subst :, ,$(2))).log 2>&1
+endef
+.PHONY: sampler-bench-1200-eco sampler-bench-1200-eco-fault
+sampler-bench-1200-eco: $(ACCURACY_SOURCE)/done
+	$(call accuracy-bench-files,$(ACCURACY_SOURCE)/tb/sampler_tb.sv,$(ACCURACY_BENCH))
+	$(foreach run,$(ACCURACY_BENCH_RUNS),$(call accuracy-bench-run,$(ACCURACY_BENCH),$(run)) \
+	  $(call or-fail,the $(run) run stopped)$(newline)\
+	grep -H -E '^(BENCH|FIGURE|checked)' $(ACCURACY_BENCH)/$(word 1,$(subst :, ,$(run))).log$(newline)\
+	grep -q '^BENCH PASS' $(ACCURACY_BENCH)/$(word 1,$(subst :, ,$(run))).log $(call or-fail,the $(run) run did not pass)$(newline))
+	@echo "$@: PASS"
+
+# The grade's identifier put back in a copy of the register block must fail the bench's ID read
+sampler-bench-1200-eco-fault: $(ACCURACY_SOURCE)/done tests/cases/accuracy_old_id.patch
+	rm -rf $(ACCURACY_BENCH)/fault
+	mkdir -p $(ACCURACY_BENCH)/fault
+	cp --parents $(ACCURACY_SOURCE)/rtl/sampler_config.sv $(ACCURACY_BENCH)/fault
+	patch -d $(ACCURACY_BENCH)/fault -p1 --no-backup-if-mismatch < tests/cases/accuracy_old_id.patch
+	$(call accuracy-bench-files,$(ACCURACY_SOURCE)/tb/sampler_tb.sv,$(ACCURACY_BENCH)/fault)
+	sed -i 's|^$(ACCURACY_SOURCE)/rtl/sampler_config.sv$$|$(ACCURACY_BENCH)/fault/$(ACCURACY_SOURCE)/rtl/sampler_config.sv|' $(ACCURACY_BENCH)/fault/files.f
+	grep -q '^$(ACCURACY_BENCH)/fault/' $(ACCURACY_BENCH)/fault/files.f $(call or-fail,the damaged file is not in the list)
+	@echo "The exact run with the grade's identifier, which must fail"
+	-$(call accuracy-bench-run,$(ACCURACY_BENCH)/fault,exact:11)
+	! grep -q '^BENCH PASS' $(ACCURACY_BENCH)/fault/exact.log
+	grep -q 'reads 43545331, expected 43545332' $(ACCURACY_BENCH)/fault/exact.log $(call or-fail,the old ID was not caught)
+	@echo "$@: PASS (the old identifier failed the bench)"

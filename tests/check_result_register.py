@@ -6,6 +6,8 @@ import sys
 
 RESULT_BITS = 81
 STATUS_BITS = 3
+CHANNELS = 3
+DX_COPIES = ("u_index.dx", "u_evaluator.captured_dx", "u_evaluator.quadratic_dx", "u_evaluator.slope_dx")
 
 
 def instances(text):
@@ -23,11 +25,40 @@ def loads(text, net):
     return len(re.findall(r"\(" + re.escape(net) + r"\)", text))
 
 
+def check_dx_low(text, cells):
+    """Count the failures among the two low dx bits of every channel and their three copies.
+
+    After the curve accuracy revision dx has at most 15 significant bits, so these flip-flops stay on their
+    chains while the index register's two low D pins are tied low."""
+    failures = 0
+    ties = {pins.get("L", "").strip() for cell, pins in cells.values() if cell.startswith("TIELO")}
+    for channel in range(CHANNELS):
+        prefix = f"g_channel[{channel}].u_channel."
+        for copy in DX_COPIES:
+            for bit in (0, 1):
+                name = f"{prefix}{copy}[{bit}]"
+                matches = [key for key in cells if key.startswith(name + "$")]
+                if len(matches) != 1:
+                    print(f"FAIL: {name} has {len(matches)} flip-flops")
+                    failures += 1
+                    continue
+                cell, pins = cells[matches[0]]
+                if copy == "u_index.dx" and pins.get("D", "").strip() not in ties:
+                    print(f"FAIL: D of {name} ({cell}) is not tied low")
+                    failures += 1
+    print(f"Checked {CHANNELS * len(DX_COPIES) * 2} flip-flops of dx[1:0] and their copies, "
+          f"and the ties of the index register's {CHANNELS * 2} low D pins")
+    return failures
+
+
 def main():
-    if len(sys.argv) != 2:
-        print("usage: check_result_register.py NETLIST")
+    arguments = sys.argv[1:]
+    dx_low = "--dx-low-tied" in arguments
+    arguments = [argument for argument in arguments if argument != "--dx-low-tied"]
+    if len(arguments) != 1:
+        print("usage: check_result_register.py [--dx-low-tied] NETLIST")
         return 2
-    path = sys.argv[1]
+    path = arguments[0]
     try:
         with open(path) as handle:
             text = handle.read()
@@ -53,6 +84,8 @@ def main():
             print(f"FAIL: {name} ({cell}) drives nothing")
             failures += 1
     print(f"Checked {len(names)} register bits: {RESULT_BITS} of the matrix result, {STATUS_BITS} flags")
+    if dx_low:
+        failures += check_dx_low(text, cells)
     if failures:
         print(f"Result register check: {failures} failed")
         return 1
