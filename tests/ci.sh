@@ -33,11 +33,12 @@ signoff_step() {
   step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"' _ "$@"
 }
 
-# Source copies of the revised lane, the full-range fix and the 1.2 GHz grade, which the groups below share,
-# so they are made first and alone
+# Source copies of the revised lane, the full-range fix, the 1.2 GHz grade and its curve accuracy revision,
+# which the groups below share, so they are made first and alone
 step eco-source make eco-source
 step eco-range-source make eco-range-source
 step grade-source make grade-source
+step accuracy-source make accuracy-source
 
 # Reference model and the benches of the closed design
 group_models() {
@@ -106,6 +107,11 @@ group_grade() {
   step synth-sampler_1200 make synth-sampler_1200 placed-views-1200
   signoff_step early-sampler_1200 signoff/sampler_1200.toml --early build/sampler_1200/synth.v -D views=placed_views \
     --out "$out/early-sampler_1200"
+  # Constraints of the curve accuracy revision before routing: its synthesized top on the grade lane's
+  # placed views, whose pins and outline the revision keeps
+  step synth-sampler_1200_eco make synth-sampler_1200_eco
+  signoff_step early-sampler_1200_eco signoff/sampler_1200_eco.toml --early build/sampler_1200_eco/synth.v \
+    -D lane=lane_1200 -D views=placed_views --out "$out/early-sampler_1200_eco"
   step bumps bash -c 'python3 flow/scripts/bumps.py 344.52 172.26 --output build/ci/sampler_power.toml \
     && cmp build/ci/sampler_power.toml signoff/sampler_power.toml \
     && python3 flow/scripts/bumps.py 303.48 151.74 --row-offset -10.53 --output build/ci/sampler_compact_power.toml \
@@ -114,12 +120,28 @@ group_grade() {
     && cmp build/ci/sampler_1200_power.toml signoff/sampler_1200_power.toml'
 }
 
-# Run the four groups side by side, each writing its own transcript, and show each when it ends
-for group in models functions flow grade; do
+# Curve accuracy revision of the grade: its model checks, the table's accuracy over both curves with the
+# damaged table, the revised lane's bench with coverage and mutants, two runs of the revised sampler bench that
+# read ID and convert through the new map, with the old ID shown failing, and the lane's constraints on its
+# synthesized netlist
+group_revision() {
+  step model-accuracy python3 build/accuracy/src/model/test_model.py
+  step accuracy-check make accuracy-check
+  step accuracy-check-fault make accuracy-check-fault
+  step sampler-bench-1200-eco make sampler-bench-1200-eco
+  step sampler-bench-1200-eco-fault make sampler-bench-1200-eco-fault
+  signoff_step function-lane_1200_eco signoff/lane_1200_eco.toml --only lock,design,bench,coverage,mutants \
+    --out "$out/function-lane_1200_eco"
+  step synth-lane_1200_eco make synth-lane_1200_eco
+  signoff_step early-lane_1200_eco signoff/lane_1200_eco.toml --early build/lane_1200_eco/synth.v --out "$out/early-lane_1200_eco"
+}
+
+# Run the five groups side by side, each writing its own transcript, and show each when it ends
+for group in models functions flow grade revision; do
   "group_$group" > "$out/group-$group.txt" 2>&1 &
 done
 wait
-for group in models functions flow grade; do
+for group in models functions flow grade revision; do
   echo
   echo "== group $group"
   cat "$out/group-$group.txt"
