@@ -155,7 +155,8 @@ SAMPLER_1200_ECO_LIBERTY := $(SLOW_LIBERTY) $(foreach view,$(SAMPLER_1200_ECO_VI
 SAMPLER_1200_ECO_FAST_LIBERTY := $(FAST_LIBERTY) $(foreach view,$(SAMPLER_1200_ECO_VIEW_FOLDERS),$(view)_fast.lib)
 SAMPLER_1200_ECO_LEF := $(CELL_LEF) $(foreach view,$(SAMPLER_1200_ECO_VIEW_FOLDERS),$(view).lef)
 SAMPLER_1200_ECO_SDC := $(SAMPLER_1200_SDC)
-SAMPLER_1200_ECO_PATHS := $(SAMPLER_1200_PATHS)
+SAMPLER_1200_ECO_PATHS := $(SAMPLER_1200_PATHS) identifier_bit0:to:register:u_config.hold_data?0]* \
+                          identifier_bit1:to:register:u_config.hold_data?1]*
 sampler_1200_eco_BUILD := $(SAMPLER_1200_ECO_BUILD)
 sampler_1200_eco_VIEWS := $(filter $(BUILD)/%,$(SAMPLER_1200_ECO_LIBERTY) $(SAMPLER_1200_ECO_FAST_LIBERTY) $(SAMPLER_1200_ECO_LEF))
 
@@ -218,7 +219,7 @@ runs/sampler_1200_eco/routed.png: $(SAMPLER_1200_ECO_BUILD)/final.def flow/scrip
 	mv $@.new.png $@
 
 .PHONY: final-sampler_1200_eco
-final-sampler_1200_eco: $(SAMPLER_1200_ECO_BUILD)/final_report.txt $(SAMPLER_1200_ECO_BUILD)/paths.txt runs/sampler_1200_eco/routed.png
+final-sampler_1200_eco: $(SAMPLER_1200_ECO_BUILD)/synth.v $(SAMPLER_1200_ECO_BUILD)/final_report.txt $(SAMPLER_1200_ECO_BUILD)/paths.txt runs/sampler_1200_eco/routed.png
 
 # Show that an exception list with one removed cell left out fails the comparison
 .PHONY: exceptions-check-fault
