@@ -489,3 +489,68 @@ SRAMs taken at 3.4 mW, and the synchronizers' MTBF computed again.
        2:1 outline was derived with the same pin edges and order.
      - the outline derivation in the specification; the floorplan checks and
        the pin order check of ``make verify-1200``
+
+Review of the curve accuracy revision
+-------------------------------------
+
+The findings A1 to A5 below were found in the plan of the curve accuracy
+revision of the 1.2 GHz grade, against the requirements, the specification
+and the interface document, and changed the plan as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - medium
+     - ``ID`` exists only as a case value of the register block's read
+       multiplexer, folded into the D logic of the 32-bit read holding
+       register (``u_config.hold_data``). Made in metal, ``0x31`` to
+       ``0x32`` needs a decode of the read address and two rewired D pins,
+       about ten spares, which empties the clusters by the register logic
+       that the top's pool keeps for a register fix after silicon. The
+       lane's all-layer ECO needs new base layers in any case.
+     - The ``ID`` change is an all-layer ECO of the top, with new cells
+       beside the register. Both spare pools stay whole.
+     - ``frozen`` of ``sampler_1200_eco``; the spare check; the ``ID``
+       reads of the revision's sampler bench
+   * - A2
+     - medium
+     - A target stated on the model (within 2 ULP of the exact curve)
+       allows 3 ULP at the lane's output, because the lane may lie 1 ULP
+       from the model.
+     - The target is stated on the lane's own integer evaluation at
+       ``EVALUATOR_WIDTH``, over all 2^20 inputs of each curve.
+     - the accuracy check (``tests/check_accuracy.py``,
+       ``make accuracy-check``) and its damaged table
+   * - A3
+     - medium
+     - The placement rule of ``frozen`` fails on any cell of the start
+       database that the ECO removes, and the grade's index cells have flat
+       generated names.
+     - ``lane_1200_eco`` lists the removed cells as exceptions, with their
+       reason. The ECO writes the list, and it is compared with the
+       committed one.
+     - ``frozen`` of ``lane_1200_eco``
+   * - A4
+     - medium
+     - The sampler bench has its own segment map and ``ID`` value, and the
+       grade's sampler bench does not run in CI, so CI would never check
+       the new map at the top or the new ``ID``.
+     - The bench patch changes that map and ``ID`` value, and CI runs a
+       short part of the revision's sampler bench that reads ``ID``, beside
+       the revision's lane bench.
+     - CI
+   * - A5
+     - low
+     - No octave of the new map keeps more than 15 significant bits of
+       ``dx``, so ``dx[1:0]`` and their copies, 24 flip-flops a lane,
+       always hold 0 after the change. The plan had said 17 bits.
+     - The specification states it, and that the 24 flip-flops stay on
+       their scan chains.
+     - the scan shift simulation; the result register check

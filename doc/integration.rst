@@ -121,19 +121,23 @@ After power-up, load the 128 coefficient words into all twelve SRAMs with
 ``COEF_ADDRESS``, ``COEF_DATA_LOW``, ``COEF_DATA_HIGH`` and ``COEF_WRITE``,
 then write the matrix and offsets, if the BT.2020 reset values do not suit,
 and ``COMMIT``. The table that the model generates is
-``tests/cases/coefficient_table.hex``. A core reset keeps the SRAM contents,
+``tests/cases/coefficient_table.hex``, and the curve accuracy revision takes
+its own table (see the curve accuracy revision below). A core reset keeps the SRAM contents,
 so you need not load them again after one.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of five designs from their final
+``make handoff`` collects the views of six designs from their final
 layouts. The closed design goes into ``build/handoff/closed/LEVEL/``, the
 revised design, which is the closed design with the late change made to the
 lane, into ``build/handoff/revised/LEVEL/``, the compact design into
 ``build/handoff/compact/LEVEL/``, the compact ECO design into
-``build/handoff/compact_eco/LEVEL/`` and the 1.2 GHz grade into
-``build/handoff/grade_1200/LEVEL/``. LEVEL is ``sampler`` for the block and
+``build/handoff/compact_eco/LEVEL/``, the 1.2 GHz grade into
+``build/handoff/grade_1200/LEVEL/`` and its curve accuracy revision into
+``build/handoff/grade_1200_eco/LEVEL/``, whose ``sampler`` folder also holds
+the coefficient table that software loads into it
+(``coefficient_table.hex``, a copy of ``tests/cases/curve_map_table.hex``). LEVEL is ``sampler`` for the block and
 ``lane`` or ``filter`` for a partition. Like the other targets, it first
 brings each final layout up to date. To take the layouts of a build folder as
 they stand, name the folder by its absolute path in ``HANDOFF_BUILD``. A
@@ -152,32 +156,37 @@ down through the hierarchy and for work on a partition.
      - Compact design
      - Compact ECO design
      - 1.2 GHz grade
+     - Curve accuracy revision
    * - ``lane``
      - ``build/lane``, ``constraints/lane.sdc``
      - ``build/lane_eco``, ``constraints/lane_eco.sdc``
      - ``build/lane_compact``, ``constraints/lane_eco.sdc``
      - ``build/lane_compact_eco``, ``constraints/lane_eco.sdc``
      - ``build/lane_1200``, ``constraints/lane_1200.sdc``
+     - ``build/lane_1200_eco``, ``constraints/lane_1200.sdc``
    * - ``filter``
      - ``build/filter``, ``constraints/filter.sdc``
      - the same files as the closed design
      - the same files as the closed design
      - the same files as the closed design
      - ``build/filter_1200``, ``constraints/filter_1200.sdc``
+     - the same files as the 1.2 GHz grade
    * - ``sampler``
      - ``build/sampler``, ``constraints/sampler.sdc``
      - ``build/sampler_eco``, ``constraints/sampler.sdc``
      - ``build/sampler_compact``, ``constraints/sampler.sdc``
      - ``build/sampler_compact_eco``, ``constraints/sampler.sdc``
      - ``build/sampler_1200``, ``constraints/sampler_1200.sdc``
+     - ``build/sampler_1200_eco``, ``constraints/sampler_1200.sdc``
 
 The revised top has the closed top's database, netlist and SPEF, because the
 top is not changed. Its GDS has the revised lane merged in, and its Liberty
 views are written with the revised lane's views. The compact set has its
 own lane and top and the closed filter, and the compact ECO set has the
 compact top's database, netlist and SPEF, its changed lane, and the closed
-filter. The file names keep the design names
-in every set.
+filter. The curve accuracy revision's set has its own lane and top, both
+changed by ECO, and the grade's filter. The file names keep the design
+names in every set.
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +444,86 @@ compact design but for chain 22, which carries the four ``cfg_clk`` spare
 flip-flops, and the filter's chains, which carry the filter's nine spare
 flip-flops. Take the chain lengths from the grade's netlist.
 
+The specification gives the MTBF of the grade's request synchronizer
+(specification, 1.2 GHz grade, synchronizers). That figure is for one
+synchronizer in one sampler. Each sampler has four: the request and core
+reset synchronizers on ``clk``, and the acknowledge and configuration reset
+synchronizers on ``cfg_clk``. The
+request synchronizer sets the sampler's figure, because the core reset
+synchronizer exceeds 10^9 years at one reset a second and the two on
+``cfg_clk`` resolve for nearly a whole 5 ns cycle. The figures below for a
+chip of 96 samplers assume that every sampler carries the same register
+traffic at the same time and that the synchronizers fail independently, so
+that their failure rates add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - τ
+     - Register traffic in each sampler
+     - One sampler
+     - Chip of 96 samplers
+   * - 10 ps
+     - 50 MHz of request edges, the port's full rate
+     - 7 x 10^14 years
+     - 7 x 10^12 years
+   * - 19 ps
+     - 50 MHz of request edges, the port's full rate
+     - 24 years
+     - 0.25 years (about 90 days)
+   * - 19 ps
+     - 2 x 10^3 request edges a second
+     - 5.9 x 10^5 years
+     - 6,100 years
+
+If the chip's register traffic is shared among its samplers instead, the
+chip's MTBF is that of one request synchronizer at the chip's total rate of
+request edges. The grade has no third stage, which would raise these
+figures at the cost of one ``clk`` edge on each register access
+(specification, known limits).
+
+The curve accuracy revision
+---------------------------
+
+The curve accuracy revision is the 1.2 GHz grade with the segments of each
+curve spaced again, so that the lane's curves lie within 2 FP16 ULP of the
+exact PQ and HLG curves (specification, curve accuracy revision of the
+1.2 GHz grade). Its levels are ``lane_1200_eco`` and ``sampler_1200_eco``.
+For the chip it is the grade. The outline, the pins and their positions, the
+keep-out, the bumps, the port budgets, the clocks, the latencies and the
+scan chains are those of the 1.2 GHz grade above. Only the layouts of the
+lane and the top change inside the outline, and with them the merged GDS,
+the netlists and the timing views.
+
+Software sees what the table below gives, and every other register reads
+and behaves as in the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 GHz grade
+     - Curve accuracy revision
+   * - ``ID``
+     - ``0x43545331``
+     - ``0x43545332``
+   * - segment map
+     - the first map of the interface document, four segments in every
+       octave
+     - the second map of the interface document, with 16, 8 and 8
+       segments in the three octaves above R' = 1/8
+   * - coefficient table to load
+     - ``tests/cases/coefficient_table.hex``
+     - ``tests/cases/curve_map_table.hex``
+   * - largest error against the exact curves
+     - 15 ULP in PQ, 3 ULP in HLG
+     - 1 ULP in both, against a target of 2 ULP (specification, curve
+       accuracy revision of the 1.2 GHz grade)
+
+Read ``ID`` before you load the coefficient table, and load the table of
+that part's map. A table written for the other map loads without error and
+converts wrongly, and nothing but ``ID`` tells the two parts apart.
+
 Known limits
 ------------
 
@@ -447,9 +536,10 @@ These hold for every design unless a design is named.
   interface document gives in its segment index section.
 - Nominal white sets the out-of-range flags in every design, because the
   range factors are rounded up (narrow white gives ``r = 2^20 + 16``).
-- The coefficient table is within 15 FP16 ULP of the exact PQ curve and
-  within 3 ULP of the exact HLG curve. The specification's known limits give
-  the figures and their cause. The hardware matches the table's own curve,
-  which the reference model uses, within 2 ULP.
+- Every design but the curve accuracy revision: the coefficient table is
+  within 15 FP16 ULP of the exact PQ curve and within 3 ULP of the exact
+  HLG curve. The specification's known limits give the figures and their
+  cause. The hardware matches the table's own curve, which the reference
+  model uses, within 2 ULP.
 - 10-bit full-range codes are scaled by the 12-bit factor, so code 1023
   gives R' = 0.999268, 14 PQ codes below 12-bit white.

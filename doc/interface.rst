@@ -281,10 +281,12 @@ range. 10-bit full-range white (Y = 1023, Cb = Cr = 512) gives ``r[i] = 2^20``
 and sets the flags too in the compact design after its metal-only change, and
 gives ``r[i] = 2^20 - 768`` and sets none in the other designs.
 
-``ID`` reads the same value in every design and does not tell the two 10-bit
-widenings apart. To find out which one a part carries, clear ``STATUS``,
+``ID`` reads ``0x43545331`` in every design but the curve accuracy revision
+of the 1.2 GHz grade, and does not tell the two 10-bit widenings apart. A
+part whose ``ID`` reads ``0x43545332`` is the revision and carries the luma
+fix. To find out which widening another part carries, clear ``STATUS``,
 convert one 10-bit full-range texel with Y = 1023 and Cb = Cr = 512, and read
-``STATUS``: its flags are set only by the design with the luma fix.
+``STATUS``: its flags are set only by a design with the luma fix.
 
 Segment index
 ~~~~~~~~~~~~~
@@ -310,10 +312,12 @@ has integer bits set:
      - segment 0, ``dx = 0``
    * - ``0 <= r[i] < 2^20``
      - ``r[i][19:0]``
-     - as below, bit for bit the closed lane's
+     - by the part's segment map below, in the revised lane bit for bit the
+       closed lane's
    * - ``r[i] >= 2^20``
      - ``2^20 - 1``
-     - segment 63, ``dx = (2^17 - 1) / 2^17``, the largest
+     - segment 63 and the largest ``dx`` of the map, ``(2^17 - 1) / 2^17``
+       in the first map and ``(2^15 - 1) / 2^15`` in the second
 
 Both the segment and ``dx`` come from the clamped ``X``, and only the
 out-of-range flags read the unclamped result. A result of exactly 1.0
@@ -325,20 +329,121 @@ both. The closed lane is the database before the change, kept so that it can
 be rebuilt and compared. The compact design carries the clamp too, and the
 compact design after its metal-only change, the one that a new chip
 floorplan integrates, carries the clamp and the luma fix of the unpack and
-range expansion section.
+range expansion section. The 1.2 GHz grade and its curve accuracy revision
+carry both as well.
 
-The 64 segments of each curve are log-spaced: four equal segments in each
-octave from 1/2 down to 2^-15, and four segments of 8 codes each below 2^-15.
-With ``lz`` the number of leading zeros of the 20-bit ``X`` (20 for ``X = 0``)
-and ``e = min(lz, 15)``:
+Two segment maps are in use, and ``ID`` tells them apart:
 
-- for ``e < 15`` the leading one is at bit ``p = 19 - e``, the sub-segment is
-  ``s = X[p-1:p-2]`` and the position is ``dx = X[p-3:0] / 2^(p-2)``;
-- for ``e = 15``, ``s = X[4:3]`` and ``dx = X[2:0] / 8``.
+.. list-table::
+   :header-rows: 1
 
-The segment is ``4*(15 - e) + s`` (0 to 63, rising with ``X``) and the SRAM
-word address is ``{curve, segment}``, with curve 0 for PQ and 1 for HLG. ``dx``
-has at most 17 significant bits and lies in [0, 1).
+   * - ``ID``
+     - Designs
+     - Segment map
+   * - ``0x43545331``
+     - every design but the curve accuracy revision
+     - the first map, four segments in every octave
+   * - ``0x43545332``
+     - the curve accuracy revision of the 1.2 GHz grade (sign-off
+       configurations ``lane_1200_eco`` and ``sampler_1200_eco``)
+     - the second map, with more segments in the top octaves
+
+In both maps the 64 segments of each curve are log-spaced and rise with
+``X``, and the SRAM word address is ``{curve, segment}`` (``64 x curve +
+segment``), with curve 0 for PQ and 1 for HLG. The coefficient word and the
+evaluation below are the same in both. A table written for one map loads
+into a part with the other without error and converts wrongly, and nothing
+but ``ID`` tells the two parts apart. Read ``ID`` before you load the table.
+
+With ``lz`` the number of leading zeros of the 20-bit ``X`` (20 for
+``X = 0``) and ``e = min(lz, 15)``, the leading one of ``X`` is at bit
+``p = 19 - e`` for ``e < 15``. Octave ``e`` holds R' from 2^-(e+1) to
+2^-e, and ``e = 15`` holds every code below 2^-15.
+
+In the first map each octave from 1/2 down to 2^-15 has four equal segments,
+and the codes below 2^-15 four segments of 8 codes each:
+
+- For ``e < 15`` the sub-segment is ``s = X[p-1:p-2]`` and the position is
+  ``dx = X[p-3:0] / 2^(p-2)``.
+- For ``e = 15``, ``s = X[4:3]`` and ``dx = X[2:0] / 8``.
+
+The segment is ``4*(15 - e) + s`` (0 to 63). ``dx`` has at most 17
+significant bits and lies in [0, 1).
+
+In the second map octave ``e < 15`` has ``2^n`` segments, of which the
+first is ``B``, as the table below gives:
+
+- For ``e < 15`` the segment is ``B + X[p-1:p-n]`` (``B`` alone when
+  ``n = 0``) and the position is ``dx = X[p-n-1:0] / 2^(p-n)``.
+- For ``e = 15`` the segment is ``X[4:3]`` and ``dx = X[2:0] / 8``, as in
+  the first map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``e``
+     - R'
+     - ``n``
+     - Segments of each curve
+     - Significant bits of ``dx``
+   * - 0
+     - 1/2 to 1
+     - 4
+     - 48 to 63
+     - 15
+   * - 1
+     - 1/4 to 1/2
+     - 3
+     - 40 to 47
+     - 15
+   * - 2
+     - 1/8 to 1/4
+     - 3
+     - 32 to 39
+     - 14
+   * - 3
+     - 1/16 to 1/8
+     - 2
+     - 28 to 31
+     - 14
+   * - 4
+     - 1/32 to 1/16
+     - 2
+     - 24 to 27
+     - 13
+   * - 5
+     - 1/64 to 1/32
+     - 1
+     - 22 and 23
+     - 13
+   * - 6
+     - 1/128 to 1/64
+     - 1
+     - 20 and 21
+     - 12
+   * - 7
+     - 1/256 to 1/128
+     - 0
+     - 18
+     - 12
+   * - 8 to 14
+     - 2^-15 to 1/256
+     - 1
+     - ``32 - 2e`` and ``33 - 2e`` (16 and 17 for ``e = 8``, down to 4 and 5
+       for ``e = 14``)
+     - ``18 - e`` (10 down to 4)
+   * - 15
+     - below 2^-15
+     -
+     - 0 to 3
+     - 3
+
+Every ``B`` is a multiple of ``2^n``, so the ``n`` bits fill the low bits of
+``B`` and the sum has no carry. Segment 19 is not used, and the words at SRAM
+addresses 19 and 83 are never read in conversion. ``dx`` has at most 15
+significant bits and lies in [0, 1). For example, ``X = 0x90000``
+(R' = 0.5625) gives segment 50 and ``dx = 0`` in the second map, and
+segment 60 and ``dx = 0.5`` in the first.
 
 Coefficient word
 ~~~~~~~~~~~~~~~~
@@ -468,8 +573,8 @@ Addresses are word addresses. Reading an address that is not listed returns
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x43545331``
-     - identifies the block
+     - ``0x43545331``, or ``0x43545332`` in the curve accuracy revision
+     - identifies the block and its segment map (see `Segment index`_)
    * - ``0x01``
      - ``STATUS``
      - RO, W1C

@@ -1055,7 +1055,7 @@ The filter is laid out afresh at 60%: 1,959.1 / 0.6 = 3,265.2 um² of core,
 
 Across the top, the 0.54 um margins, the 14.04 um west strip, two lanes and
 their 4 um channel, the filter and its 2 um halo need 308.24 um and a filter
-channel of at least 4 um. A core of 574 rows gives a die of 156.06 x 312.12
+channel of at least 4 um. A core of 574 rows gives a die of 312.12 x 156.06
 um and a channel of 3.88 um, so the top takes 576 rows: a die of 313.2 x
 156.6 um (49,047.1 um²), 2,997.1 um² (6.5%) more than the compact top. Placed
 on the grid, the lane columns stand 4.008 um apart and the filter channel is
@@ -1210,12 +1210,299 @@ The top's drop and the worst partition's add to 2.35% on VDD and
 and the SRAMs' larger share, on a die 6.5% larger, so its drop stays within
 the shares with the compact design's grid and bump pitch.
 
+Curve accuracy revision of the 1.2 GHz grade
+--------------------------------------------
+
+The curve accuracy revision is the 1.2 GHz grade with the segments of each
+curve spaced again over the octaves of R', so that the lane's curves lie
+within 2 FP16 ULP of the exact BT.2100 curves. The SRAMs, the 64-bit
+coefficient word, the 64 segments of each curve and the word address
+``64 x curve + segment`` are kept, and so are the clamp, the pipeline, the
+outline, the pins and the grade's port and partition budgets. The coefficient
+table is fitted again for the new map, and ``ID`` reads ``0x43545332``
+instead of ``0x43545331``. The revision's levels are ``lane_1200_eco`` and
+``sampler_1200_eco``, and its filter is ``filter_1200`` as built.
+
+The revision is a functional ECO of the released grade. The grade's RTL,
+scripts and databases stay as they are and rebuild bit for bit. The RTL and
+bench changes are patches in ``eco/accuracy/``, which ``make
+accuracy-source`` applies to a copy of the grade's sources
+(``build/accuracy/src``). The lane and the top are then changed on the
+grade's routed databases.
+
+Segment map
+~~~~~~~~~~~
+
+The released table is up to 15 ULP from the exact PQ curve and 3 ULP from
+HLG, and every input more than 2 ULP off lies in the top octaves of R' (see
+the known limits). The memories are not the cause. The cause is the spacing
+of four segments in every octave, because the two curves do not bend alike
+across the octaves. PQ bends hard only above R' = 1/8. HLG is exactly
+quadratic (E'^2/3) below 1/2, so that a quadratic follows it across any of
+its lower octaves, and it bends only in its top octave. The floor of a
+segment, the smallest largest error that any quadratic reaches on it, falls
+roughly eightfold each time the segment is halved. The revision therefore
+moves words from the lower octaves to the three octaves above 1/8, which
+take half of each curve's table. Octave ``e`` holds R' from 2^-(e+1) to
+2^-e, with the leading one of ``X`` at fraction bit ``19 - e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Octave
+     - R'
+     - Segments, released map
+     - Segments, new map
+   * - 0
+     - 1/2 to 1
+     - 4
+     - 16
+   * - 1
+     - 1/4 to 1/2
+     - 4
+     - 8
+   * - 2
+     - 1/8 to 1/4
+     - 4
+     - 8
+   * - 3 and 4
+     - 1/32 to 1/8
+     - 4 each
+     - 4 each
+   * - 5 and 6
+     - 1/128 to 1/32
+     - 4 each
+     - 2 each
+   * - 7
+     - 1/256 to 1/128
+     - 4
+     - 1
+   * - 8 to 14
+     - 2^-15 to 1/256
+     - 4 each
+     - 2 each
+   * - below 2^-15
+     - 0 to 2^-15
+     - 4
+     - 4
+
+The new map uses 63 of the 64 words of each curve, and word 19 is unused.
+Below R' = 1/8 the PQ values lie under FP16's smallest normal number
+(2^-14), where one ULP is a fixed 2^-24, and below 1/256 they are less than
+one such ULP, so the lower octaves ask little of PQ. The fit of the new map,
+``tests/cases/curve_map_table.txt``, gives the floor of every segment. The
+largest is 1 ULP in both curves (PQ words 21 to 63, HLG words 47 to 63),
+against 15 ULP and 3 ULP in the released map. The plan's map already reached
+it, so it was kept as planned. Word 19 of each curve holds an empty word
+(scale 63, all coefficients 0), which the lane never reads.
+
+The interface document gives the map word by word, in its segment index
+section. Each octave's first word is a multiple of its segment count and
+the words rise with ``X``. The segment is therefore an AND-OR of the
+registered one-hot leading slot with that slot's first word and the ``n``
+bits under the leading one, and needs no adder. ``dx`` is the bits under
+those ``n``, left-aligned by a shift that the slot selects. The clamp is
+unchanged, and ``X = 2^20 - 1`` gives word 63 and the largest ``dx``.
+
+Accuracy
+~~~~~~~~
+
+The target is set on the lane's own arithmetic. Over all 2^20 inputs of each
+curve, the integer Horner evaluation of the interface document at
+``EVALUATOR_WIDTH``, with the stored coefficients, must lie within 2 FP16
+ULP of the exact curve, counted as for pixels (the difference of the two
+FP16 codes). A target on the reference model would allow 3 ULP at the
+lane's output, because the lane may lie 1 ULP from the model. The lane still
+matches the model within 1 ULP, and every pixel lies within 2 ULP of the
+model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Curve
+     - Map
+     - Largest error
+     - Inputs over 2 ULP
+   * - PQ
+     - released
+     - 15 ULP
+     - 456,364
+   * - PQ
+     - new
+     - 1 ULP
+     - 0 (102,725 inputs at 1 ULP)
+   * - HLG
+     - released
+     - 3 ULP
+     - 23,773
+   * - HLG
+     - new
+     - 1 ULP
+     - 0 (14,108 inputs at 1 ULP)
+
+Every row is the lane's evaluation at W = 21 against the exact curves. The
+released figures come from ``tests/cases/coefficient_table.txt`` and the new
+ones from ``tests/cases/curve_map_table.txt``. The accuracy check
+(``make accuracy-check``, ``tests/check_accuracy.py``) evaluates the
+committed table as the lane does over every input of both curves, and is
+seen to fail on a damaged table.
+
+Index cycle and dx
+~~~~~~~~~~~~~~~~~~
+
+The index still takes one cycle, from the matrix result register to the
+SRAMs' ``addr_in`` and to the ``dx`` register. The one-hot leading slot
+comes from the matrix sum stage as in the grade, with its top slot decoded
+in the index cycle from the result register's top fraction bit. In the RTL
+the segment and ``dx`` are each one AND-OR over the 16 slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack of the routed lane
+     - Grade as released
+     - Revision
+   * - setup at SS into ``addr_in``
+     - +169.6 ps
+     - +47.1 ps
+   * - setup at SS into the ``dx`` registers
+     - +204.3 ps
+     - +123.2 ps
+   * - hold at FF into ``addr_in``
+     - +33.2 ps
+     - +23.4 ps
+   * - hold at FF into the ``dx`` registers
+     - +73.0 ps
+     - +61.7 ps
+
+The figures are the router's named path reports of the two final lanes
+(run accuracy-1 in ``runs/accuracy_1200.rst``). The index cycle loses 122 ps of
+setup. The new segment bits are each an OR over up to 16 slots, where the
+grade's took a group of four and then a slot of four, and the ECO's repair
+may add buffers and size new gates but may not touch a cell of the grade. The
+worst path runs from the above-range flag register of channel 1, which now
+drives 24 loads, through seven new gates and a hold buffer into
+``addr_in[2]``, and the SRAM's 50 ps hold at FF keeps that buffer.
+
+``dx`` has at most 15 significant bits in every octave of the new map,
+against 17 in the released map, and stands left-aligned in the 17-bit
+``dx`` register (``DX_WIDTH``). Its two low bits and their three registered
+copies in the evaluator (``captured_dx``, ``quadratic_dx`` and
+``slope_dx``) therefore always hold 0 after the change. These are 24
+flip-flops a lane, two bits of four registers in each of three channels.
+They stay in place and on their scan chains, because the ECO keeps the
+chains, the clock tree and every flip-flop's place. Tie cells hold the two
+low D inputs of the index's ``dx`` register low, so the copies load 0 as
+well. In scan shift the 24 flip-flops carry the chain's data like every
+other.
+
+Lane ECO
+~~~~~~~~
+
+The lane is changed by an all-layer ECO on ``lane_1200``'s routed database
+(``flow/eco/lane_index_map.tcl``, run by ``make final-lane_1200_eco``). The
+revised RTL is synthesized, and a first session traces, in that netlist, the
+gates behind the three SRAMs' ``addr_in`` pins and the D pins of the three
+``dx`` registers back to the registers and ports that feed them (367 gates
+from 120 register outputs). The ECO session traces the same cone in the
+grade's lane (374 gates), removes the 365 of them that serve nothing but the
+index, and inserts the revised cone on the nets of the same registers, found
+by name, with a tie cell of its own for each of the six tied D pins. Each new
+gate is placed at the mean of the pins that it joins, between the matrix
+result register and its SRAM, and legalized into free sites while every
+other cell is locked. Repair then runs with every cell of the grade and every
+net that the change leaves alone kept from it, so it can only size the new
+gates and buffer their nets. It sized 13 gates and added one hold buffer.
+The changed nets (501) are routed again, globally and in detail, on M2 to
+M6, the fill is put back and the lane is extracted. The outline, the pins and
+their order, the clock tree and every other cell's place are kept, and the
+lane's spare pool stays whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of the lane
+     - Count
+   * - removed, index address and ``dx`` alignment of three channels
+     - 365
+   * - inserted, new index logic of three channels (366 gates, 6 tie cells
+       and the repair's hold buffer)
+     - 373
+
+The sign-off configuration ``lane_1200_eco`` checks the outline, the pins,
+their order, the clock tree and the placement against the grade's routed
+lane. Its placement check fails on any cell of that database that is
+missing, and the grade's index cells have flat generated names, so the
+configuration lists the removed cells as exceptions, with their reason. The
+ECO writes this list, and it is compared with the committed one.
+
+Top ECO
+~~~~~~~
+
+``ID`` is not a register. It is a case value of the register block's read
+multiplexer, which synthesis folds into the D logic of the 32-bit read
+holding register (``u_config.hold_data``). The new value differs from the
+old in bits 0 and 1 alone, so the change is a decode of the read address
+equal to ``ID``'s, an AND into the D logic of bit 0 and an OR into that of
+bit 1. It is made as an all-layer ECO of ``sampler_1200``'s routed top. The
+five new cells (two NAND4, a NOR2, an OA21 and an OR2) stand beside the
+register, every other cell keeps its place, and the changed nets are routed
+again. The top's spare pool stays whole, because it is kept for a register
+fix after silicon. Made in metal, the change would have taken about ten
+spares and emptied the clusters by the register logic, and the lane's ECO
+needs new base layers in any case (design review, finding A1).
+
+The top is signed off again as ``sampler_1200_eco``, with the revised lane's
+layout and timing views in each of the four placements. No stage is added,
+so the lane latency stays 14 edges and the sampler's 23, and the grade's
+port and partition budgets hold.
+
+Software
+~~~~~~~~
+
+Software sees two changes. ``ID`` reads ``0x43545332``, and the word
+address of each segment moves, so the table to load is the revision's
+(``tests/cases/curve_map_table.hex``). ``make accuracy-source`` fits it
+again with the patched model and stops if the fit differs from the committed
+file. A table written for the other map loads without error and converts
+wrongly, and nothing but ``ID`` tells the two parts apart. The interface
+document gives both maps, chosen by ``ID``, in its segment index section.
+
+Benches
+~~~~~~~
+
+The benches carry their own copies of the segment map and of ``ID``, so the
+bench patch in ``eco/accuracy/`` changes them for the revision:
+
+- ``lane_tb.sv``: the comment above the file names and the nine file names
+  (``TABLE_FILE`` among them), which now read the revision's copy. The lane
+  bench has no lane model of its own, since its expected results come from
+  the model's vectors, so no segment map changes in it.
+- ``sampler_tb.sv``: ``ID_VALUE`` (``32'h4354_5332``), the comment and the
+  folder of the vector files, and the segment search of its own lane model.
+  Two declarations are added, and the two lines that took the segment as
+  ``4 x (15 - zeros)`` plus the two bits under the leading one become a case
+  on the octave that gives the first word and the number of segment bits,
+  with ``dx`` left-aligned under those bits.
+
+The lane bench's channel run still places ``X`` in four segments of each
+octave, as its stimulus did for the released map, so under the new map it
+reaches 43 of the 63 used words of each curve. That run uses zero
+coefficients and checks only the flags, unknown results and equal channels,
+so no result value rests on it. The exact vectors reach every used word.
+
+The grade's sampler bench does not run in CI. CI therefore runs the
+revision's lane bench and a short part of its sampler bench that reads
+``ID``. In sign-off the segment map reverted to four segments an octave
+must fail the bench of each level, and the old ``ID`` must fail the sampler
+bench.
+
 Known limits
 ------------
 
-The coefficient table approximates each curve by 64 quadratic segments, four
-in each octave of R'. Over all 2^20 inputs of each curve, against the exact
-curves of BT.2100:
+In every design but the curve accuracy revision, the coefficient table
+approximates each curve by 64 quadratic segments, four in each octave of R'.
+Over all 2^20 inputs of each curve, against the exact curves of BT.2100:
 
 .. list-table::
    :header-rows: 1
@@ -1241,7 +1528,9 @@ and 3 ULP in HLG segment 63, and the table reaches these floors
 ``model/coefficient_table.py``). Only more segments per octave, a change of
 the index and the SRAM word map, would lower them. The 2-ULP requirement is
 stated against the reference model, which evaluates the stored coefficients,
-and every pixel meets it.
+and every pixel meets it. The curve accuracy revision of the 1.2 GHz grade
+spaces the segments again and sets its target on the lane's own evaluation
+against the exact curves (see its section).
 
 In the closed, revised and compact designs as released, 10-bit full-range
 codes are widened to 12 bits with two zero bits and scaled by the 12-bit
