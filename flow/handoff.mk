@@ -165,7 +165,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,grade_1200_eco,$(l
 
 # The coefficient table that software loads into the revised grade, whose segment map differs
 HANDOFF_TABLES := $(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex
-$(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex: $(ACCURACY_TABLE)
+$(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex: tests/cases/curve_map_table.hex
 	$(handoff-copy)
 
 # The revised and compact designs carry the closed filter
