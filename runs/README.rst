@@ -552,6 +552,38 @@ a working tree whose changes that commit then took in.
      - 0
      - 0
      - 49,047 (die)
+   * - accuracy-1
+     - 0d70406 (before)
+     - model
+     - revised segment map and its table fitted, every input of both curves
+       evaluated as the lane does
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+   * - accuracy-2
+     - cd0a0a1 (before)
+     - lane_1200_eco
+     - index logic replaced on the grade's routed lane, routed and extracted
+     - 0 (+37.6 flow; +47.1 into addr_in, +123.2 into dx)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 7,233 (die)
+   * - accuracy-3
+     - cd0a0a1 (before)
+     - sampler_1200_eco
+     - identifier bits changed on the grade's routed top, routed and
+       extracted
+     - 0 (+33.6 flow)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 49,047 (die)
    * - release-1.3
      - 9b2552e
      - all twelve
@@ -583,7 +615,9 @@ Records
   metal-only change of the compact lane.
 - ``grade_1200.rst``: runs grade-1 to -7, the 1.2 GHz grade from its first
   synthesis at 833 ps to sign-off.
+- ``accuracy_1200.rst``: runs accuracy-1 to -4, the curve accuracy revision of
+  the grade from its map to sign-off.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
-  release runs of releases 1.0 to 1.3.
+  release runs of releases 1.0 to 1.4.
 - ``own_checks.rst``: the project's own checks beyond sign-off.
 - ``function.rst``: benches, coverage and mutants.

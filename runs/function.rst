@@ -70,3 +70,70 @@ that converts texels fails (4 of its 15 bench items pass, ``select`` among
 them), and the revised sampler's bench passes none of its 12 items; sign-off's
 ``faults`` check of ``lane_eco`` and ``sampler_eco`` plants that reversal and
 passed in the release run.
+
+The 1.2 GHz grade and its curve accuracy revision
+-------------------------------------------------
+
+The grade's figures come from the release run of commit 9b2552e, and the
+revision's from its whole sign-off runs with ``--record`` (run accuracy-4 in
+``runs/accuracy_1200.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Bench runs
+     - Lines
+     - Branches
+     - Mutants caught
+     - Control mutants caught
+   * - ``lane_1200``
+     - 12 runs, all pass
+     - 100% (137 of 137)
+     - 100% (47 of 47)
+     - 30 of 30
+     - 20 of 20 (4 set aside)
+   * - ``filter_1200``
+     - 6 runs, all pass
+     - 100% (96 of 96)
+     - 100% (19 of 19)
+     - 30 of 30
+     - 12 of 12 (3 set aside; the draw gave only 12)
+   * - ``sampler_1200``
+     - 12 runs, all pass
+     - 99.6% (500 of 502)
+     - 99.5% (193 of 194)
+     - 29 of 30 (1 set aside)
+     - 18 of 20
+   * - ``lane_1200_eco``
+     - 12 runs, all pass
+     - 100% (143 of 143)
+     - 100% (47 of 47)
+     - 30 of 30
+     - 20 of 20 (4 set aside)
+   * - ``sampler_1200_eco``
+     - 12 runs, all pass
+     - 99.6% (506 of 508)
+     - 99.5% (193 of 194)
+     - 30 of 30
+     - 18 of 20
+
+Two control mutants survive at both tops, and are listed here as misses.
+Mutant 90 holds ``output_want`` of the rebuilt skid buffer at 1. It is the
+enable of the output register's clock gate, and the register's select still
+loads it only when it is free, so the mutant only lets the register take a
+pixel while ``pix_valid`` is low, which no bench reads. Mutant 104 inverts
+``config_valid`` where a lane loads ``command_select``. The top drives the
+select from a register that holds it around a command, so the lane loads the
+same select either way. The benches are locked, so no test was added, and
+neither mutant was proved equivalent. The grade's top run also left mutant
+30 (``slot_next`` of lane 0's channel 1 held at 1 in the leading-slot
+reduction) alive. Why the sampler bench misses it was not traced; the
+lane's own bench, which runs at every lane level, catches mutants of that
+logic. The
+revision's top drew other mutants there and caught all 30.
+
+With the map reverted to four segments an octave in the revision's copy, 11
+of the lane bench's 12 runs fail (``select`` converts no texel) and all 12 of
+the sampler bench's; with the old ``ID`` all 12 sampler runs fail on their
+first register read. Sign-off's ``faults`` check plants both.

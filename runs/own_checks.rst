@@ -562,3 +562,68 @@ and 0.508%), the result register on the final lane, the cell counts (lane
 The first run on grade-5 failed the result register check, and the second
 on grade-6 the SLVT target of the top (29.6%); both are in
 ``runs/grade_1200.rst``.
+
+The curve accuracy revision
+---------------------------
+
+``make verify-1200-eco`` runs every check above on the revision's hierarchy:
+the ECO'd lane in all four placements, the grade's filter and the ECO'd top.
+It runs flat timing a second time with the router's joint-input timing on,
+the spare check of all three levels with the top's ``cfg_clk`` spare
+flip-flops and the grade's damaged top, the top's pin edges and order against
+the grade's top with the damaged copy, and four checks that are new: the
+removed cells against the committed exception list (and the list without its
+first cell, which must fail), the ``dx[1:0]`` flip-flops and their copies on
+their chains with the index register's two low D pins tied low (and the
+grade's lane, which must fail), the table's accuracy over every input of
+both curves (and a damaged, a short and a garbled table, which must fail),
+and, in CI, two runs of the revision's sampler bench with the old ``ID``
+shown failing. The figures below are from the final layouts of accuracy-2
+and accuracy-3, in ps, joint inputs off / on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Worst
+     - Least across a boundary
+   * - func, SS, setup
+     - +22.4 / +22.0
+     - +34.9, lane status and read data into the read stage
+   * - func, FF, hold
+     - +2.1 / +2.1
+     - +27.9, texel distribution
+   * - shift, FF, hold
+     - +2.1 / +2.1
+     - +11.2, scan chains into the partitions
+
+No path misses with joint-input timing on or off, and the figures are the
+grade's within 0.3 ps: the ECOs' paths lie inside the lane and the top's
+register block, away from the boundaries. The other checks passed: the scan
+shift through all 23 chains (1,760 cycles, the 24 ``dx[1:0]`` flip-flops of
+each lane among them), the reset simulation on the revision's copy of the
+RTL with the bench's ``ID`` patched, the targets (lane 57.7% of its free
+core, as the grade's, filter 62.9%, SLVT 17.8% lane, 16.6% filter, 3.3%
+top; channels and keep-out as the grade's), the result register and the
+``dx`` ties on the final lane, the cell counts (lane 20,358, filter 14,381
+and the top's own 10,926 logic cells, with 288, 144 and 437 spare cells),
+and the spare, pin, exception and accuracy checks:
+
+.. code-block:: text
+
+   Spares rewired: none
+   Spare check of sampler_1200_eco: 27 clusters, ..., 4 config_flop, PASS
+   pin-order-1200-eco: PASS
+   Exceptions: signoff/lane_1200_eco_removed.toml lists the 365 removed cells
+   exceptions-check-fault: PASS (the list without its first cell failed the comparison)
+   Checked 24 flip-flops of dx[1:0] and their copies, and the ties of the index register's 6 low D pins
+   dx-low-check-fault: PASS (the grade's lane failed the check)
+   Model of build/accuracy/src/model, EVALUATOR_WIDTH = 21, segments a slot 4,2,2,2,2,2,2,2,1,2,2,4,4,8,8,16
+   accuracy-check-fault: PASS (the damaged, short and garbled tables failed the check)
+   sampler-bench-1200-eco-fault: PASS (the old identifier failed the bench)
+
+The combined drop, from the whole sign-off runs of accuracy-4, is 2.339% on
+VDD (top 1.814%, lane 0.525%) and 2.306% on VSS (top 1.799%, lane 0.508%).
+The first run of ``make verify-1200-eco`` came before the top's whole
+sign-off run and failed only this check, for its missing report; the check
+passed once the report was there.

@@ -56,6 +56,20 @@ lane_1200,setup_slack_ns,0.049396
 lane_1200,synth_cells,18364
 lane_1200,timed_endpoints,11158
 lane_1200,wire_length_um,106316
+lane_1200_eco,bench_cycles,2066
+lane_1200_eco,bench_latency_cycles,14
+lane_1200_eco,cell_area_um2,2972.03
+lane_1200_eco,core_area_um2,6853.77
+lane_1200_eco,die_area_um2,7232.85
+lane_1200_eco,excepted_endpoints,0
+lane_1200_eco,exceptions,2
+lane_1200_eco,hold_slack_ns,0.009196
+lane_1200_eco,period_ns,0.833
+lane_1200_eco,power_mw,27.0768
+lane_1200_eco,setup_slack_ns,0.0494
+lane_1200_eco,synth_cells,18110
+lane_1200_eco,timed_endpoints,11146
+lane_1200_eco,wire_length_um,108762
 lane_compact,bench_cycles,2066
 lane_compact,bench_latency_cycles,14
 lane_compact,cell_area_um2,2830.31
@@ -134,6 +148,24 @@ sampler_1200,setup_slack_ns,0.038633
 sampler_1200,synth_cells,3982
 sampler_1200,timed_endpoints,8584
 sampler_1200,wire_length_um,200620
+sampler_1200_eco,bench_cycles,24409
+sampler_1200_eco,bench_latency_cycles,23
+sampler_1200_eco,bench_pixels_per_cycle,1
+sampler_1200_eco,bench_workload_end_ns,20300.2
+sampler_1200_eco,bench_workload_start_ns,16865.9
+sampler_1200_eco,cell_area_um2,1551.56
+sampler_1200_eco,core_area_um2,48540.9
+sampler_1200_eco,die_area_um2,49047.1
+sampler_1200_eco,excepted_endpoints,304
+sampler_1200_eco,exceptions,11
+sampler_1200_eco,hold_slack_ns,0.010207
+sampler_1200_eco,max_delays_ns,15.833
+sampler_1200_eco,period_ns,0.833
+sampler_1200_eco,power_mw,119.475
+sampler_1200_eco,setup_slack_ns,0.038717
+sampler_1200_eco,synth_cells,3969
+sampler_1200_eco,timed_endpoints,8584
+sampler_1200_eco,wire_length_um,200684
 sampler_compact,bench_cycles,22087
 sampler_compact,bench_latency_cycles,23
 sampler_compact,bench_pixels_per_cycle,1
