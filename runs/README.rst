@@ -596,6 +596,19 @@ a working tree whose changes that commit then took in.
      - as the runs above
      - 0
      - 7,233, 3,392, 49,047 (grade die)
+   * - release-1.4
+     - ca3ca42
+     - all fourteen
+     - ``make signoff`` with ``--release`` from a fresh clone, six designs to
+       GDS, sign-off, own checks and hand-off
+     - 0 (as release 1.3, and +49.4 lane, +38.7 top of the revision,
+       sign-off)
+     - 0
+     - as release 1.3, and +9.2, +10.2 (FF)
+     - as the runs above
+     - 0
+     - 7,233, 49,047 (revision die)
+
 
 Records
 -------

@@ -1,6 +1,69 @@
 Sign-off runs
 =============
 
+Release 1.4 run
+---------------
+
+The release 1.4 run took commit ca3ca42 from a fresh clone with an empty
+``build/`` and ran::
+
+    make -j3 signoff SIGNOFF_FLAGS=--release NUM_CORES=4
+
+It built the six designs to GDS, the curve accuracy revision by its ECO
+scripts on the grade's routed lane and top, ran ``signoff run --release`` on
+all fourteen configurations, partitions first, and the six own-check targets.
+It ended with exit status 0 after 188.4 minutes, on a machine that a CI run of the
+same commit loaded from its 4th to its 21st minute and ``make handoff`` in the same
+clone for 22 minutes from its 133rd. Every final DEF was the same file as that of the
+working build folder, those of the revision's two levels included, and the
+ECO wrote the same list of removed cells as the committed one. The last lines
+of each report::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS lane_compact_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS filter_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS lane_1200_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_1200_eco: 32 passed; not applicable: antenna, rebuilt
+
+``record`` passed at all fourteen. The twelve earlier configurations gave the
+figures of release 1.3's run. The revision's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Drop (VDD, VSS)
+     - Power
+   * - ``lane_1200_eco``
+     - SIGNOFF PASS, 31 checks
+     - +49.4
+     - +9.2
+     - 0.53%, 0.51%
+     - 27.1 mW
+   * - ``sampler_1200_eco``
+     - SIGNOFF PASS, 32 checks
+     - +38.7
+     - +10.2
+     - 1.81%, 1.80%
+     - 119.5 mW
+
+``make handoff`` passed in the same clone, with the six sets read in fresh
+sessions (33 of 33 for each) and the revision's table compared with
+``tests/cases/curve_map_table.hex``. It ran beside the release run's last
+sign-off runs, once every final layout was built.
+
 Release 1.3 run
 ---------------
 
