@@ -62,7 +62,8 @@ figures of release 1.3's run. The revision's:
 ``make handoff`` passed in the same clone, with the six sets read in fresh
 sessions (33 of 33 for each) and the revision's table compared with
 ``tests/cases/curve_map_table.hex``. It ran beside the release run's last
-sign-off runs, once every final layout was built.
+sign-off runs, once every final layout was built, and passed again on its own
+after the release run ended, in 15.4 minutes.
 
 Release 1.3 run
 ---------------
