@@ -5,7 +5,7 @@ HANDOFF_LOGS := $(BUILD)/handoff_logs
 # Folder of the final layouts to hand off. Given as an absolute path, it matches no rule of the flow, so the
 # layouts are taken as they stand instead of being brought up to date first.
 HANDOFF_BUILD := $(BUILD)
-HANDOFF_SETS := closed revised compact compact_eco grade_1200 grade_1200_eco
+HANDOFF_SETS := closed revised compact compact_eco grade_1200 grade_1200_eco grade_1200_sync
 HANDOFF_LEVELS := lane filter sampler
 HANDOFF_PARTITIONS := lane filter
 HANDOFF_TOP := sampler
@@ -13,7 +13,8 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
 # Build folder of each design: the closed one, the revised one with the lane's ECO, the compact derivative, the
-# compact design after its metal-only change, the 1.2 GHz grade and the grade's curve accuracy revision
+# compact design after its metal-only change, the 1.2 GHz grade, the grade's curve accuracy revision and the
+# revision with the lengthened request synchronizer
 HANDOFF_FOLDER_closed_lane := lane
 HANDOFF_FOLDER_closed_filter := filter
 HANDOFF_FOLDER_closed_sampler := sampler
@@ -32,11 +33,14 @@ HANDOFF_FOLDER_grade_1200_sampler := sampler_1200
 HANDOFF_FOLDER_grade_1200_eco_lane := lane_1200_eco
 HANDOFF_FOLDER_grade_1200_eco_filter := filter_1200
 HANDOFF_FOLDER_grade_1200_eco_sampler := sampler_1200_eco
+HANDOFF_FOLDER_grade_1200_sync_lane := lane_1200_eco
+HANDOFF_FOLDER_grade_1200_sync_filter := filter_1200
+HANDOFF_FOLDER_grade_1200_sync_sampler := sampler_1200_sync
 handoff-source = $(HANDOFF_BUILD)/$(HANDOFF_FOLDER_$(1)_$(2))
-handoff-constraints = constraints/$(if $(filter grade_1200 grade_1200_eco,$(1)),$(2)_1200,$(if $(filter revised_lane compact_lane compact_eco_lane,$(1)_$(2)),lane_eco,$(2))).sdc
+handoff-constraints = constraints/$(if $(filter grade_1200 grade_1200_eco grade_1200_sync,$(1)),$(2)_1200,$(if $(filter revised_lane compact_lane compact_eco_lane,$(1)_$(2)),lane_eco,$(2))).sdc
 
 # Section of the specification that holds a set's partition budgets
-handoff-budget-section = $(if $(filter grade_1200 grade_1200_eco,$(1)),Partition budgets at 833 ps,Partition budgets)
+handoff-budget-section = $(if $(filter grade_1200 grade_1200_eco grade_1200_sync,$(1)),Partition budgets at 833 ps,Partition budgets)
 
 # Cell Liberty of each corner, and the SRAMs' typical view in the lane
 HANDOFF_LIBERTY_slow := $(SLOW_LIBERTY)
@@ -70,6 +74,9 @@ $(foreach corner,$(VIEW_CORNERS),\
     $(foreach partition,lane filter,$(HANDOFF_BUILD)/$(partition)_1200/views/$(partition)_$(call view-corner,$(corner)).lib) \
     $(VIEW_INPUTS) constraints/sampler_1200.sdc))\
   $(eval $(call handoff-view,sampler,$(corner),$(HANDOFF_BUILD)/sampler_1200_eco,sampler_1200_eco,\
+    $(foreach partition,lane_1200_eco/views/lane filter_1200/views/filter,$(HANDOFF_BUILD)/$(partition)_$(call view-corner,$(corner)).lib) \
+    $(VIEW_INPUTS) constraints/sampler_1200.sdc))\
+  $(eval $(call handoff-view,sampler,$(corner),$(HANDOFF_BUILD)/sampler_1200_sync,sampler_1200_sync,\
     $(foreach partition,lane_1200_eco/views/lane filter_1200/views/filter,$(HANDOFF_BUILD)/$(partition)_$(call view-corner,$(corner)).lib) \
     $(VIEW_INPUTS) constraints/sampler_1200.sdc)))
 
@@ -162,10 +169,11 @@ $(foreach level,lane sampler,$(eval $(call handoff-level,compact,$(level))))
 $(foreach level,lane sampler,$(eval $(call handoff-level,compact_eco,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,grade_1200,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,grade_1200_eco,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,grade_1200_sync,$(level))))
 
 # The coefficient table that software loads into the revised grade, whose segment map differs
-HANDOFF_TABLES := $(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex
-$(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex: tests/cases/curve_map_table.hex
+HANDOFF_TABLES := $(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex $(HANDOFF)/grade_1200_sync/sampler/coefficient_table.hex
+$(HANDOFF_TABLES): tests/cases/curve_map_table.hex
 	$(handoff-copy)
 
 # The revised and compact designs carry the closed filter
@@ -252,7 +260,9 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/f
 	$(call handoff-read,$(HANDOFF)/compact_eco,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/compact_eco)
 	$(call handoff-read,$(HANDOFF)/grade_1200,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/grade_1200)
 	$(call handoff-read,$(HANDOFF)/grade_1200_eco,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/grade_1200_eco)
+	$(call handoff-read,$(HANDOFF)/grade_1200_sync,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/grade_1200_sync)
 	cmp $(HANDOFF)/grade_1200_eco/sampler/coefficient_table.hex $(ACCURACY_TABLE)
+	cmp $(HANDOFF)/grade_1200_sync/sampler/coefficient_table.hex $(ACCURACY_TABLE)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane,$(HANDOFF_LOGS)/budget/closed_lane)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_eco,$(HANDOFF_LOGS)/budget/closed_lane_eco)
 	$(call handoff-budget-run,$(HANDOFF)/closed,lane,$(HANDOFF_BUILD)/lane_compact,$(HANDOFF_LOGS)/budget/closed_lane_compact)
@@ -264,6 +274,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/f
 	$(call handoff-budget-run,$(HANDOFF)/grade_1200,filter,$(HANDOFF_BUILD)/filter_1200,$(HANDOFF_LOGS)/budget/grade_1200_filter_1200)
 	$(call handoff-budget-run,$(HANDOFF)/grade_1200,lane,$(HANDOFF_BUILD)/lane_1200_eco,$(HANDOFF_LOGS)/budget/grade_1200_lane_1200_eco)
 	$(call handoff-budget-run,$(HANDOFF)/grade_1200_eco,lane,$(HANDOFF_BUILD)/lane_1200_eco,$(HANDOFF_LOGS)/budget/grade_1200_eco_lane_1200_eco)
+	$(call handoff-budget-run,$(HANDOFF)/grade_1200_sync,lane,$(HANDOFF_BUILD)/lane_1200_eco,$(HANDOFF_LOGS)/budget/grade_1200_sync_lane_1200_eco)
 	@echo "$@: PASS"
 
 # Check a hand-off folder without building it

@@ -33,12 +33,13 @@ signoff_step() {
   step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"' _ "$@"
 }
 
-# Source copies of the revised lane, the full-range fix, the 1.2 GHz grade and its curve accuracy revision,
-# which the groups below share, so they are made first and alone
+# Source copies of the revised lane, the full-range fix, the 1.2 GHz grade, its curve accuracy revision and
+# the revision's lengthened request synchronizer, which the groups below share, so they are made first and alone
 step eco-source make eco-source
 step eco-range-source make eco-range-source
 step grade-source make grade-source
 step accuracy-source make accuracy-source
+step sync-source make sync-source
 
 # Reference model and the benches of the closed design
 group_models() {
@@ -112,6 +113,10 @@ group_grade() {
   step synth-sampler_1200_eco make synth-sampler_1200_eco
   signoff_step early-sampler_1200_eco signoff/sampler_1200_eco.toml --early build/sampler_1200_eco/synth.v \
     -D lane=lane_1200 -D views=placed_views --out "$out/early-sampler_1200_eco"
+  # Constraints of the top with the lengthened request synchronizer, on the same views
+  step synth-sampler_1200_sync make synth-sampler_1200_sync
+  signoff_step early-sampler_1200_sync signoff/sampler_1200_sync.toml --early build/sampler_1200_sync/synth.v \
+    -D lane=lane_1200 -D views=placed_views --out "$out/early-sampler_1200_sync"
   step bumps bash -c 'python3 flow/scripts/bumps.py 344.52 172.26 --output build/ci/sampler_power.toml \
     && cmp build/ci/sampler_power.toml signoff/sampler_power.toml \
     && python3 flow/scripts/bumps.py 303.48 151.74 --row-offset -10.53 --output build/ci/sampler_compact_power.toml \
@@ -122,14 +127,17 @@ group_grade() {
 
 # Curve accuracy revision of the grade: its model checks, the table's accuracy over both curves with the
 # damaged table, the revised lane's bench with coverage and mutants, two runs of the revised sampler bench that
-# read ID and convert through the new map, with the old ID shown failing, and the lane's constraints on its
-# synthesized netlist
+# read ID and convert through the new map, with the old ID shown failing, the register run of the sampler bench
+# through the lengthened request synchronizer, and the lane's constraints on its synthesized netlist
 group_revision() {
   step model-accuracy python3 build/accuracy/src/model/test_model.py
   step accuracy-check make accuracy-check
   step accuracy-check-fault make accuracy-check-fault
   step sampler-bench-1200-eco make sampler-bench-1200-eco
   step sampler-bench-1200-eco-fault make sampler-bench-1200-eco-fault
+  step sampler-bench-1200-sync make sampler-bench-1200-sync
+  step register-timing make register-timing
+  step register-timing-fault make register-timing-fault
   signoff_step function-lane_1200_eco signoff/lane_1200_eco.toml --only lock,design,bench,coverage,mutants \
     --out "$out/function-lane_1200_eco"
   step synth-lane_1200_eco make synth-lane_1200_eco
