@@ -102,6 +102,7 @@ if {[dict size $clusters] == 0} {
   fail "no spare cluster in [file tail $::env(CHECK_ODB)]"
 }
 set counts [dict create]
+set used_counts [dict create]
 set spare_area 0
 dict for {cluster members} $clusters {
   set expected [list tielo $spare_tie_master 1]
@@ -130,6 +131,9 @@ dict for {cluster members} $clusters {
 
       # Inputs tied, or rewired by an ECO
       set is_used [expr {[lsearch -exact $used $name] >= 0}]
+      if {$is_used} {
+        dict incr used_counts $kind
+      }
       if {$kind ne "flop" && $kind ne "tielo" && $kind ne "tiehi" && !$is_used} {
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal] && ![tied_low [$iterm getNet]]} {
@@ -181,6 +185,21 @@ dict for {kind count} $counts {
 }
 puts "Spares: [dict size $clusters] clusters, [join $summary {, }]"
 puts "Spares rewired: [expr {[llength $used] ? [join $used {, }] : {none}}]"
+
+# Count the rewired spares apart from the free ones, where an ECO used some
+if {[dict size $used_counts] > 0} {
+  set in_use {}
+  set free {}
+  dict for {kind count} $counts {
+    set taken [expr {[dict exists $used_counts $kind] ? [dict get $used_counts $kind] : 0}]
+    if {$taken > 0} {
+      lappend in_use "$taken $kind"
+    }
+    lappend free "[expr {$count - $taken}] $kind"
+  }
+  puts "Spares in use: [join $in_use {, }]"
+  puts "Spares free: [join $free {, }]"
+}
 
 # Centre of each cluster, from its cells
 set centres {}
