@@ -166,6 +166,24 @@ sampler_1200_eco,setup_slack_ns,0.038717
 sampler_1200_eco,synth_cells,3969
 sampler_1200_eco,timed_endpoints,8584
 sampler_1200_eco,wire_length_um,200684
+sampler_1200_sync,bench_cycles,24409
+sampler_1200_sync,bench_latency_cycles,23
+sampler_1200_sync,bench_pixels_per_cycle,1
+sampler_1200_sync,bench_workload_end_ns,20300.2
+sampler_1200_sync,bench_workload_start_ns,16865.9
+sampler_1200_sync,cell_area_um2,1551.56
+sampler_1200_sync,core_area_um2,48540.9
+sampler_1200_sync,die_area_um2,49047.1
+sampler_1200_sync,excepted_endpoints,304
+sampler_1200_sync,exceptions,11
+sampler_1200_sync,hold_slack_ns,0.010207
+sampler_1200_sync,max_delays_ns,15.833
+sampler_1200_sync,period_ns,0.833
+sampler_1200_sync,power_mw,119.476
+sampler_1200_sync,setup_slack_ns,0.038718
+sampler_1200_sync,synth_cells,3964
+sampler_1200_sync,timed_endpoints,8586
+sampler_1200_sync,wire_length_um,200713
 sampler_compact,bench_cycles,22087
 sampler_compact,bench_latency_cycles,23
 sampler_compact,bench_pixels_per_cycle,1
