@@ -12,7 +12,7 @@ include flow/settings.mk
 include flow/stages.mk
 include flow/filter.mk flow/handoff.mk flow/lane.mk flow/sampler.mk flow/verify.mk flow/eco.mk flow/compact.mk \
         flow/range.mk flow/spares.mk flow/compact_eco.mk flow/grade.mk flow/accuracy.mk flow/accuracy_check.mk \
-        flow/sync.mk flow/register_timing.mk
+        flow/sync.mk flow/register_timing.mk flow/resolution.mk
 
 # Tests that run on every landing
 .PHONY: ci
