@@ -554,3 +554,59 @@ and the interface document, and changed the plan as stated.
      - The specification states it, and that the 24 flip-flops stay on
        their scan chains.
      - the scan shift simulation; the result register check
+
+Review of the third synchronizer stage
+--------------------------------------
+
+The findings T1 to T3 below were found in the plan of the third stage in the
+curve accuracy revision's request synchronizer, against the requirements,
+the specification and the interface document, and changed the plan as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - The plan accepted three stages at a τ of one FO4 while saying that
+       one FO4 is no bound near 0.63 V. At τ = 28.5 ps (1.5 FO4) and
+       1,308 ps for two resolution intervals, a chip of 96 samplers reaches
+       only about 2 x 10^4 years at full rate, and three stages reach
+       10^9 years only for τ up to 23 ps. The inverter's FO4 need not
+       describe the synchronizer's own flip-flops, whose threshold may
+       differ after the top's threshold recovery.
+     - τ and T_w are measured by a transistor-level simulation of the
+       flip-flop flavors that the routed top uses, at SS, 0.63 V and 100 C,
+       with the kit's SPICE models. The target is the chip's MTBF above
+       10^6 years at 1.2 times the measured τ, and the stage count is the
+       least that meets it.
+     - the characterization (``tests/characterize_flop.py``, ``make
+       resolution``) and its failing sweep; the MTBF check of ``make
+       verify-1200-sync`` and its damaged report
+   * - T2
+     - medium
+     - The plan kept "the base layers and layers M1 to M4" in ``[frozen]``,
+       but ``layers`` lists the layers that must not change. The first
+       rewired net on M2 would fail the check, and V4 to M9 would go
+       unchecked.
+     - ``keep`` holds the base layers, and ``layers`` lists every layer
+       from V4 up.
+     - ``frozen`` of ``sampler_1200_sync``
+   * - T3
+     - low
+     - The specification took 50 MHz of request edges from "at least 8
+       ``cfg_clk`` cycles" an access, but the interface allows an access
+       every six cycles (request at c, ``reg_ack`` at c+4, request lowered
+       at c+5, next request at c+6), so full-rate requests toggle at
+       66.7 MHz and every MTBF in the specification and the integration
+       notes was a third too high.
+     - The MTBF figures are computed again at 66.7 MHz, for the released
+       designs too.
+     - the specification's synchronizer sections; the integration notes;
+       the MTBF check's table

@@ -7,7 +7,11 @@ segment index section. The frozen sources stay as they are, and the change
 lives in the patches of this folder. Each patch holds one concern and begins
 with a sentence or two that say what it changes. The 10-bit full-range luma
 fix of the compact ECO design lives in ``eco/range/``, whose patches apply
-to a copy of this folder's copy, and its own README describes them.
+to a copy of this folder's copy, and its own README describes them. The
+curve accuracy revision of the 1.2 GHz grade lives in ``eco/accuracy/``, and
+the third stage of its request synchronizer in ``eco/sync/``, whose one patch
+``make sync-source`` applies to a copy of the revision's copy
+(``build/sync/src``). The specification describes both.
 
 .. list-table::
    :header-rows: 1
