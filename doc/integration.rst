@@ -444,43 +444,51 @@ compact design but for chain 22, which carries the four ``cfg_clk`` spare
 flip-flops, and the filter's chains, which carry the filter's nine spare
 flip-flops. Take the chain lengths from the grade's netlist.
 
-The specification gives the MTBF of the grade's request synchronizer
-(specification, 1.2 GHz grade, synchronizers). That figure is for one
-synchronizer in one sampler. Each sampler has four: the request and core
+The specification gives the MTBF of every design's request synchronizer
+(specification, third synchronizer stage of the 1.2 GHz revision), from the
+flip-flop's measured τ of 21.88 ps and window of 2.79 ps and the routed
+resolution times. Each sampler has four synchronizers: the request and core
 reset synchronizers on ``clk``, and the acknowledge and configuration reset
-synchronizers on ``cfg_clk``. The
-request synchronizer sets the sampler's figure, because the core reset
-synchronizer exceeds 10^9 years at one reset a second and the two on
-``cfg_clk`` resolve for nearly a whole 5 ns cycle. The figures below for a
-chip of 96 samplers assume that every sampler carries the same register
-traffic at the same time and that the synchronizers fail independently, so
-that their failure rates add.
+synchronizers on ``cfg_clk``. The request synchronizer sets the sampler's
+figure, because the core reset synchronizer exceeds 10^9 years at one reset
+a second and the two on ``cfg_clk`` resolve for nearly a whole 5 ns cycle.
+The figures below for a chip of 96 samplers assume that every sampler
+carries the same register traffic at the same time and that the
+synchronizers fail independently, so that their failure rates add. Full
+rate is an access every six ``cfg_clk`` cycles, 66.7 MHz of request edges.
 
 .. list-table::
    :header-rows: 1
 
-   * - τ
+   * - Design
      - Register traffic in each sampler
      - One sampler
      - Chip of 96 samplers
-   * - 10 ps
-     - 50 MHz of request edges, the port's full rate
-     - 7 x 10^14 years
-     - 7 x 10^12 years
-   * - 19 ps
-     - 50 MHz of request edges, the port's full rate
-     - 24 years
-     - 0.25 years (about 90 days)
-   * - 19 ps
+   * - 1.2 GHz grade, curve accuracy revision
+     - full rate
+     - 1.4 years
+     - 5.2 days
+   * - 1.2 GHz grade, curve accuracy revision
      - 2 x 10^3 request edges a second
-     - 5.9 x 10^5 years
-     - 6,100 years
+     - 4.5 x 10^4 years
+     - 472 years
+   * - lengthened synchronizer
+     - full rate
+     - 7.0 x 10^12 years
+     - 7.3 x 10^10 years, and 3.8 x 10^6 years at 1.2 τ
+   * - closed, revised (941 ps)
+     - full rate
+     - 186 years
+     - 1.9 years
+   * - compact, compact ECO (941 ps)
+     - full rate
+     - 73 years
+     - 0.76 years
 
 If the chip's register traffic is shared among its samplers instead, the
 chip's MTBF is that of one request synchronizer at the chip's total rate of
-request edges. The grade has no third stage, which would raise these
-figures at the cost of one ``clk`` edge on each register access
-(specification, known limits).
+request edges. The grade and the revision have no third stage, and the
+lengthened synchronizer below is the design to integrate for 1.2 GHz parts.
 
 The curve accuracy revision
 ---------------------------
@@ -523,6 +531,31 @@ and behaves as in the grade.
 Read ``ID`` before you load the coefficient table, and load the table of
 that part's map. A table written for the other map loads without error and
 converts wrongly, and nothing but ``ID`` tells the two parts apart.
+
+The lengthened synchronizer
+---------------------------
+
+Integrate ``sampler_1200_sync`` for parts that run the texture unit at
+1.2 GHz. It is the curve accuracy revision with a third stage in the request
+synchronizer of the register crossing (specification, third synchronizer
+stage of the 1.2 GHz revision), made in metal alone from the top's spare
+pool. For the chip it is the revision: the outline, the pins, the keep-out,
+the bumps, the port budgets, the clocks, the latencies, the scan chains and
+their lengths, ``ID``, the segment map and the coefficient table are the
+revision's, and the register port's timing is the interface document's. Its
+hand-off set is ``build/handoff/grade_1200_sync``, whose lane and filter are
+the revision's.
+
+The chip of 96 samplers, each at full register traffic, reaches an MTBF of
+7.3 x 10^10 years from the request synchronizers at the measured τ, and
+3.8 x 10^6 years at 1.2 times it, against a target of 10^6 years. The
+grade's and the revision's two-stage synchronizer gives the same chip about
+five days. The third stage costs no register port figure: ``reg_ack`` still
+comes in cycle c+4, with 507 ps to spare at the worst phase of the two
+clocks on the routed top, and every other figure and the minimum reset
+lengths are as the interface document gives them. The transistor-level
+characterization behind τ is a simulation of the kit's models. No silicon
+figure stands behind it.
 
 Known limits
 ------------

@@ -554,7 +554,9 @@ coefficient access take a few cycles more, plus the drain time. After you
 withdraw a request, the block waits until the core's acknowledge has stayed
 low for three cycles before it takes the next one, so a request raised right
 after a withdrawn one takes at most 9 cycles. A request that you drop before its acknowledge is not answered, but its
-action may already have been applied.
+action may already have been applied. These figures hold at every phase of
+``cfg_clk`` against ``clk``, in the design with the three-stage request
+synchronizer as well.
 
 Register map
 ~~~~~~~~~~~~
@@ -706,7 +708,8 @@ pixel is delivered for it. ``pix_valid`` is low from the third edge after
 ``cfg_rst_n`` falls until the request that follows the reset has been served.
 A request held through a configuration reset is served once after the reset
 ends, with ``reg_ack`` after the sixth ``cfg_clk`` edge after ``cfg_rst_n``
-rises. If ``cfg_rst_n`` falls while an action waits on the drain, the core
+rises for an access that needs no drain, and after the eighth at most for a
+STATUS write. If ``cfg_rst_n`` falls while an action waits on the drain, the core
 abandons the action. An action that had already been applied stays applied,
 and its acknowledge is dropped.
 

@@ -237,7 +237,8 @@ the action is issued, and raises the acknowledge only while the request is
 high. The register block raises a new request only while its synchronized
 acknowledge is low. Read data waits in a ``clk``-domain holding register,
 which no reset clears, and is loaded into the ``cfg_clk`` read data register
-when the synchronized acknowledge rises.
+when the synchronized acknowledge rises. In the lengthened synchronizer
+design (``sampler_1200_sync``) the request synchronizer has three stages.
 
 Clocks and modes
 ----------------
@@ -265,7 +266,8 @@ early and late derates on cells and nets, and 10% on the SRAMs, whose Liberty
 view is typical only. Figures that rest on the SRAM view are estimates.
 
 The only paths between the clocks are the register crossing. The request,
-the acknowledge and the reset synchronizers are two-stage synchronizers. The
+the acknowledge and the reset synchronizers are two-stage synchronizers, but
+for the request synchronizer of ``sampler_1200_sync``, which has three. The
 held address, data and direction, and the read holding register, are
 qualified by the synchronized request or acknowledge. Each of these paths is
 bounded by a maximum delay of one ``clk`` period, so that the held data
@@ -1146,43 +1148,25 @@ the uncertainty and derates taken off (named paths of ``make
 final-sampler_1200``): 654.1 ps for the request and 660.9 ps for the reset,
 against about 762 ps and 769 ps at 941 ps.
 
-The MTBF of a two-stage synchronizer is e^(t/τ) / (T_w · f_clk · f_data).
-The kit gives no metastability figures for its scan flip-flop, so τ and T_w
-are estimates: τ is taken between half and one FO4 delay of the kit's LVT
-inverter at SS (an FO4 of about 19 ps from its Liberty view), and T_w as
-20 ps. The request toggles at most twice for each register access, and an
-access takes at least 8 ``cfg_clk`` cycles, so f_data is at most 50 MHz,
-with f_clk = 1.2 GHz.
-
-.. list-table::
-   :header-rows: 1
-
-   * - τ
-     - Request synchronizer, 50 MHz of requests
-     - Request synchronizer at 941 ps
-   * - 10 ps
-     - 7 x 10^14 years
-     - 3 x 10^19 years
-   * - 19 ps
-     - 24 years
-     - 6,900 years
-
-At one FO4 the figure at the port's full rate is short, because it assumes
-register traffic without pause. Software that writes the coefficients and
-the matrix at power-up and then reads ``STATUS`` a thousand times a second
-gives 2 x 10^3 request edges a second and 5.9 x 10^5 years. The reset
-synchronizer toggles only when a reset is applied, and at one reset a second
-its MTBF exceeds 10^9 years for either τ. Where the chip's register traffic
-is heavy and the kit's τ turns out near one FO4, a third stage in the request
-synchronizer adds one ``clk`` edge to each register access (see the known
-limits).
+At full register traffic, an access every six ``cfg_clk`` cycles and so
+66.7 MHz of request edges, and at the flip-flop's measured τ of 21.88 ps,
+the two-stage request synchronizer of the grade gives one sampler an MTBF
+of 1.4 years and a chip of 96 samplers about five days, against 186 years
+and 1.9 years at 941 ps. The grade's first estimate, τ of one LVT FO4
+(19 ps), T_w of 20 ps and 50 MHz of request edges, had given 24 years for
+one sampler. The revision with the lengthened synchronizer carries a third
+stage, which the section on it derives with the figures of every design.
+The core reset synchronizer toggles only when a reset is applied, and at one
+reset a second its MTBF exceeds 10^9 years.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 Power is taken at SS on each bench's workload run at 833 ps, with each SRAM
-at 3.4 mW, 3 mW scaled to the faster clock. Figures that include the SRAMs
-are estimates, because their Liberty view is typical only.
+at 3.4 mW, 3 mW scaled to the faster clock, on top of the 2.6 mW that the
+SRAM's Liberty view gives on the workload (see the power of each level).
+Figures that include the SRAMs are estimates, because their Liberty view is
+typical only.
 
 .. list-table::
    :header-rows: 1
@@ -1497,6 +1481,292 @@ revision's lane bench and a short part of its sampler bench that reads
 must fail the bench of each level, and the old ``ID`` must fail the sampler
 bench.
 
+Third synchronizer stage of the 1.2 GHz revision
+------------------------------------------------
+
+The lengthened design is the curve accuracy revision with a third stage in
+the request synchronizer of the register crossing. Its level is
+``sampler_1200_sync``. The lanes (``lane_1200_eco``) and the filter
+(``filter_1200``) are used as released, and the top is changed in metal
+alone, from its own spare pool. Every other synchronizer keeps two stages,
+and every figure of the register port and of the resets stays as the
+interface document gives it. Software sees no change. ``ID`` reads
+``0x43545332`` as in the revision, and the revision's table is loaded.
+
+The RTL change is a stage count on the synchronizer module, two by default,
+and three on the request instance alone. It is a patch in ``eco/sync/``,
+which ``make sync-source`` applies to a copy of the revision's sources
+(``build/sync/src``). The released designs, the revision and every script
+that builds them stay as they are and rebuild bit for bit.
+
+Resolution constant
+~~~~~~~~~~~~~~~~~~~
+
+τ and T_w of the synchronizer's flip-flop are measured at transistor level,
+not estimated. ``tests/characterize_flop.py`` (``make resolution``) runs
+ngspice on the kit's extracted cell netlists with its BSIM-CMG model cards
+at SS, 0.63 V and 100 C, both read where the kit installs them. ngspice binds
+only instances whose names start with N to the compiled model, so the deck
+generator (``tests/flop_deck.py``) writes the cells' subcircuits into the
+run-time deck under ``build/resolution`` with their transistors renamed, and
+nothing of the kit is committed. Clock and data reach the flip-flop through
+30 ps ramps, and QN drives an INVxp33 and 1 fF of wire. For each threshold
+flavor and data edge, a bisection finds the data-to-clock offset at which the
+flip-flop turns from the old to the new value, to 10^-18 s. The sweep then
+sets the data edge δ from that point, from 10^-17 s to 10^-10 s on both
+sides, and takes clock to QN at VDD/2. The fit t = a - τ ln δ runs over the
+widest stretch of three decades or more that lies within 0.1 τ of a line,
+and T_w = e^((a - t0)/τ), where t0 is clock to QN far from the edge, so that
+an event resolves later than t0 + t with the probability that e^(-t/τ)
+gives. On the other side of the point, where the flip-flop keeps its old
+value, QN never crosses VDD/2 (it moves 0.16 V at most), so that side adds
+nothing to the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flop
+     - Data edge
+     - τ
+     - T_w
+     - Clock to QN far from the edge
+     - Fit
+   * - SDFHx1, RVT
+     - rise
+     - 21.88 ps
+     - 2.79 ps
+     - 92.8 ps
+     - 10^-17 to 10^-14 s, 13 points, within 0.81 ps
+   * - SDFHx1, RVT
+     - fall
+     - 21.42 ps
+     - 1.57 ps
+     - 89.6 ps
+     - 10^-17 to 10^-14 s, 13 points, within 1.31 ps
+   * - SDFHx1, LVT
+     - rise
+     - 12.16 ps
+     - 1.72 ps
+     - 66.5 ps
+     - 1.8 x 10^-17 to 1.8 x 10^-14 s, 13 points, within 0.63 ps
+   * - SDFHx1, LVT
+     - fall
+     - 12.07 ps
+     - 1.80 ps
+     - 66.2 ps
+     - 10^-17 to 10^-14 s, 13 points, within 0.68 ps
+
+The same runs give an FO4 delay of 18.88 ps for the LVT inverter (INVx1),
+which is the 19 ps that the grade's estimate took from its Liberty view, and
+25.12 ps for the RVT inverter. The RVT flip-flop's τ is 1.16 LVT FO4, above
+the one FO4 that the estimate took, and the LVT flip-flop's is 0.64. Both
+stages of the request synchronizer and the chosen spare are RVT on the
+routed top, so the MTBF below takes the RVT flip-flop's larger τ, 21.88 ps,
+with its window of 2.79 ps. The top's threshold recovery left some spare
+flip-flops LVT, which is why both flavors were measured. A sweep that stays
+30 ps and more from the metastable point is refused (``make
+resolution-fault``), and ``make resolution`` compares a fresh run with the
+committed figures (``tests/cases/flop_resolution.txt``). The curves and
+their fits are in ``runs/sampler_1200_sync/resolution.png``.
+
+Stage count and MTBF
+~~~~~~~~~~~~~~~~~~~~
+
+A synchronizer of n stages fails when a metastable first stage has not
+resolved through all n - 1 intervals, so its MTBF is
+e^(Σ t_k/τ_k) / (T_w · f_clk · f_data), where t_k is the resolution time
+that stage k has before stage k + 1 samples it. The routed top gives each
+t_k as the setup slack at SS of the path from stage k into stage k + 1, with
+the 28 ps uncertainty and the 5% derates taken off that time, and the
+report of ``make final-sampler_1200_sync`` lists them stage by stage. A
+host can make an access every six ``cfg_clk`` cycles (request at c,
+``reg_ack`` at c+4, request lowered at c+5, next request at c+6), and the
+request toggles twice an access, so full-rate traffic gives f_data =
+66.7 MHz. The target is a chip of 96 samplers, each at full rate, above
+10^6 years at 1.2 times the measured τ. The chip's figure is a sampler's
+divided by 96, as for independent failures whose rates add.
+
+At that target the synchronizer needs 1,259 ps of resolution time in all at
+833 ps (1,277 ps if the other side of the metastable point were counted as
+wide as the capture side). Two stages give 654.0 ps, so a chip of 96 fails
+about every five days at full rate at the measured τ. Three stages give
+1,294.5 ps, 35 ps more than the target needs, so three is the least count
+that meets it, and it needs no fourth stage, which would also break the
+register port's c+4 (see below). MTBF at full rate (``make mtbf-check``,
+the run of ``make verify-1200-sync``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Stages, resolution time at SS
+     - One sampler, τ = 21.88 ps
+     - Chip of 96, τ = 21.88 ps
+     - Chip of 96, 1.2 τ
+   * - closed and revised (941 ps)
+     - 2, 759.0 ps
+     - 186 years
+     - 1.9 years
+     - 2.2 days
+   * - compact and compact ECO (941 ps)
+     - 2, 738.6 ps
+     - 73 years
+     - 0.76 years
+     - 1.0 day
+   * - 1.2 GHz grade and curve accuracy revision (833 ps)
+     - 2, 654.0 ps
+     - 1.4 years
+     - 5.2 days
+     - 51 minutes
+   * - lengthened synchronizer (833 ps)
+     - 3, 653.9 + 640.6 ps
+     - 7.0 x 10^12 years
+     - 7.3 x 10^10 years
+     - 3.8 x 10^6 years
+
+The revised and the compact ECO designs share their top's database with the
+closed and the compact design, and the revision's top keeps the grade's
+synchronizer, so each pair has one figure. At ordinary traffic the released
+designs fare far better: software that loads the coefficients and the
+matrix at power-up and then reads ``STATUS`` a thousand times a second gives
+2 x 10^3 request edges a second, and the chip of 96 then reaches 472 years
+in the grade and the revision, 2.6 x 10^4 years in the compact designs and
+6.5 x 10^4 years in the closed and revised ones, at the measured τ. The
+reset synchronizers toggle only with a reset, and the acknowledge and
+configuration reset synchronizers on ``cfg_clk`` resolve for nearly a whole
+5 ns cycle, so none of them needs a stage.
+
+Register port and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request passes S stages, the decode and the acknowledge register before
+the acknowledge leaves the core, and two acknowledge stages and the
+register block's own register before ``reg_ack``. In the worst phase of the
+two clocks that takes S + 2 core periods after the ``cfg_clk`` edge that
+raises the request inside the block, and ``reg_ack`` comes in cycle c+4
+while those periods and the two crossing paths fit in one 5 ns cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 833 ps, every phase
+     - Interface
+     - 2 stages
+     - 3 stages
+     - 4 stages
+   * - read or write without drain
+     - c+4
+     - c+4, 1,668 ps to spare
+     - c+4, 835 ps to spare
+     - c+4 with 2 ps to spare, so c+5 at some phases once the crossing
+       paths are counted
+   * - STATUS write
+     - at most 8
+     - 5 to 6
+     - 6
+     - 6
+   * - request right after a withdrawn one
+     - at most 9
+     - 9
+     - 9
+     - 9
+   * - ``reg_ack`` after ``cfg_rst_n`` rises, request held through the reset
+     - after the sixth ``cfg_clk`` edge
+     - sixth
+     - sixth
+     - sixth, with 2 ps to spare
+
+The spare time is that of a simulation without cell delays. On the routed
+lengthened top the two crossing paths take 169.7 ps (request) and 158.3 ps
+(acknowledge) of their 833 ps bounds at SS, which leaves 507.0 ps of the
+835 ps, so the three-stage top keeps c+4 at every phase. The MTBF check of
+``make verify-1200-sync`` computes this margin from the routed slack and
+fails where it is not positive. Four stages would leave none, and a fourth
+stage would therefore change the interface's c+4. The minimum reset lengths
+do not change. The configuration side needs the old acknowledge low by the
+first ``cfg_clk`` edge after ``cfg_rst_n`` rises, which any low time of
+three ``cfg_clk`` cycles gives, and the core reset's minimum is set by the
+pipeline, not by the crossing. The stated 40 ns of each keeps its margin.
+
+These figures come from ``tests/register_timing_tb.sv`` (``make
+register-timing``), which runs the top's RTL at 416 phases of ``cfg_clk``
+against ``clk`` for each stage count and fails where a figure breaks the
+interface. With eight stages it reports ``reg_ack`` at c+5, as it must
+(``make register-timing-fault``).
+
+Top ECO
+~~~~~~~
+
+The change is a metal-only ECO of ``sampler_1200_eco``'s routed top
+(``flow/eco/top_request_stage.tcl``, run by ``make
+final-sampler_1200_sync``). The script takes the spare flip-flop on ``clk``
+nearest the second stage, ``spare_14_flop_0`` (SDFHx1, RVT, 17.3 um away
+and on the same leaf of the clock tree), and the nearest spare inverter,
+``spare_14_inv_0`` (4.2 um from the flip-flop). Both leave their cluster's
+tie. The second stage's QN drives the inverter and the inverter drives the
+spare's D, so that the new stage holds the request in true polarity as the
+first two do. The spare's QN takes the four gates that the second stage
+drove before, among them the path to the copy gate's enable. The second
+stage then drives only the inverter and the scan input that follows
+it on its chain, and the spare stays where it was on its own chain. No cell
+is added, removed, moved or resized. Four nets are routed again, globally on
+M2 to M4 and in detail within those guides, and only M1 to M4 and V1 to V3
+change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Change
+   * - ``_01659_``
+     - the second stage's QN, now to the spare inverter and its scan link
+   * - ``request_stage3_d``
+     - new, from the spare inverter to the spare's D
+   * - ``spare_14_flop_scan``
+     - the spare's QN, now to its scan link and the four former loads
+   * - ``spare_14_tie_low``
+     - the cluster's tie, two inputs fewer
+
+The routed timing of the changed paths, with extracted parasitics (``make
+final-sampler_1200_sync``, the stage report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before, SS setup / FF hold
+     - After, SS setup / FF hold
+   * - stage 1 to stage 2 (resolution time of stage 1)
+     - +654.0 ps / +34.7 ps
+     - +653.9 ps / +34.6 ps
+   * - stage 2 to stage 3 (resolution time of stage 2)
+     - none
+     - +640.6 ps / +40.0 ps
+   * - last stage to its functional loads
+     - +303.6 ps / +68.5 ps
+     - +277.8 ps / +76.8 ps
+   * - last stage to the copy gate's enable
+     - +380.2 ps / +143.3 ps
+     - +357.2 ps / +152.9 ps
+
+The top's worst slack is unchanged (+38.7 ps setup, +10.2 ps hold at
+sign-off). After the change the top's pool holds 26 spare flip-flops on
+``clk``, the four on ``cfg_clk``, 53 spare inverters and every other spare
+of its 27 clusters, all still tied. The spare check of ``make
+verify-1200-sync`` names the two used spares and checks the rest.
+
+Sign-off
+~~~~~~~~
+
+``sampler_1200_sync`` includes the grade top's limits, and no limit is new.
+Its ``[frozen]`` table starts from the revision's final top and keeps the
+ports, the pins, their order, the outline, the clock tree and the base
+layers, and lists every layer from V4 up under ``layers``, so that only M1
+to M4 and their vias may change. Its request crossing is declared with three
+stages. The latency goal stays 23 edges, because no pixel path changes. The
+stage count set back to two in the built copy must fail the comparison of
+the routed netlist with the RTL.
+
 Known limits
 ------------
 
@@ -1549,8 +1819,16 @@ the compact design after its metal-only change this holds for 10-bit
 full-range white too. In the other designs 10-bit full-range white stays
 below 1.0 and sets no flag.
 
-In the 1.2 GHz grade the synchronizers' MTBF rests on an estimate of the
-scan flip-flop's resolution constant, which the kit does not give. At one
-FO4 delay and register traffic at the port's full rate, the request
-synchronizer's MTBF is about 24 years. A third stage would add one ``clk``
-edge to each register access and was not added.
+Every design but the lengthened synchronizer has a two-stage request
+synchronizer, whose MTBF at full register traffic is short at the measured
+τ: 1.4 years for one sampler of the 1.2 GHz grade or of the curve accuracy
+revision, and 186 years at 941 ps (see the third synchronizer stage of the
+1.2 GHz revision). Use the lengthened synchronizer for 1.2 GHz parts. The
+measured τ is a simulation of the kit's models, not a silicon figure, and
+the window counts only the side of the metastable point on which QN
+crosses VDD/2.
+
+Every power figure of sign-off counts each SRAM twice, with its Liberty
+power on the workload and the stated figure on top (see the power of each
+level), so the drop analysis takes each SRAM at about 6 mW at 833 ps and
+5.3 mW at 941 ps, above the 3 mW of the requirements.

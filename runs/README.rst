@@ -584,6 +584,39 @@ a working tree whose changes that commit then took in.
      - 0
      - 0
      - 49,047 (die)
+   * - sync-1
+     - d6e55e0 (before)
+     - flip-flop
+     - transistor-level characterization of the RVT and LVT scan flip-flop
+       at SS, 0.63 V, 100 C
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+   * - sync-2
+     - af0583b (before)
+     - sampler RTL
+     - register port timing at 416 phases of the two clocks, two and three
+       request stages
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+   * - sync-3
+     - 25b3bc4 (before)
+     - sampler_1200_sync
+     - spare flip-flop and inverter rewired as the request synchronizer's
+       third stage on the revision's routed top, routed and extracted
+     - 0 (+33.6 flow; +640.6 into the third stage)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 49,047 (die)
    * - release-1.3
      - 9b2552e
      - all twelve
@@ -630,6 +663,10 @@ Records
   synthesis at 833 ps to sign-off.
 - ``accuracy_1200.rst``: runs accuracy-1 to -4, the curve accuracy revision of
   the grade from its map to sign-off.
+- ``sync_1200.rst``: runs sync-1 to -4, the third stage of the revision's
+  request synchronizer from the flip-flop's characterization to sign-off.
+- ``power_split.rst``: the split of every level's sign-off power into cells,
+  the SRAMs' Liberty power and the stated SRAM figure.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
   release runs of releases 1.0 to 1.4.
 - ``own_checks.rst``: the project's own checks beyond sign-off.

@@ -117,6 +117,12 @@ revision's from its whole sign-off runs with ``--record`` (run accuracy-4 in
      - 99.5% (193 of 194)
      - 30 of 30
      - 18 of 20
+   * - ``sampler_1200_sync``
+     - 12 runs, all pass
+     - 99.6% (509 of 511)
+     - 99.5% (193 of 194)
+     - 30 of 30
+     - 18 of 20
 
 Two control mutants survive at both tops, and are listed here as misses.
 Mutant 90 holds ``output_want`` of the rebuilt skid buffer at 1. It is the
@@ -137,3 +143,15 @@ With the map reverted to four segments an octave in the revision's copy, 11
 of the lane bench's 12 runs fail (``select`` converts no texel) and all 12 of
 the sampler bench's; with the old ``ID`` all 12 sampler runs fail on their
 first register read. Sign-off's ``faults`` check plants both.
+
+The top with the lengthened synchronizer runs the revision's sampler bench
+unchanged on its copy of the RTL, with the request synchronizer at three
+stages. Its figures come from the whole run that recorded the level (sync-4).
+It leaves the same two control survivors, numbered 90 and 103 in its draw,
+and the same uncovered branch of ``sampler_config.sv`` (lines 213 and 214 in
+its copy), the abandoned request in the decode cycle that a port-level
+handshake does not produce. With
+the stage count set back to two in the built copy, the routed netlist no
+longer matches the RTL, which sign-off's ``faults`` check plants for
+``rtl``.
+

@@ -627,3 +627,53 @@ VDD (top 1.814%, lane 0.525%) and 2.306% on VSS (top 1.799%, lane 0.508%).
 The first run of ``make verify-1200-eco`` came before the top's whole
 sign-off run and failed only this check, for its missing report; the check
 passed once the report was there.
+
+The lengthened synchronizer
+---------------------------
+
+``make verify-1200-sync`` runs the same checks on the hierarchy of the
+revision's lane and filter under the lengthened top, flat timing a second
+time with the router's joint-input timing on, and adds the spare check with
+the used spares counted apart, the pins against the revision's top, the
+MTBF with the handshake's margin and the register port's phase sweep, each
+with its damaged input. The figures are from the final layout of sync-3, in
+ps, joint inputs off / on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Worst
+     - Least across a boundary
+   * - func, SS, setup
+     - +22.4 / +22.0
+     - +34.9, lane status and read data into the read stage
+   * - func, FF, hold
+     - +2.1 / +2.1
+     - +27.9, texel distribution
+   * - shift, FF, hold
+     - +2.1 / +2.1
+     - +11.2, scan chains into the partitions
+
+No path misses, and the figures are the revision's, since the new stage and
+its loads lie inside the top's register block. The scan shift passed through
+every chain with the spare flip-flop still on its own chain, the reset
+simulation passed on the copy with three stages, and the combined
+drop is 2.339% on VDD and 2.306% on VSS. The new checks gave:
+
+.. code-block:: text
+
+   Spares rewired: spare_14_flop_0, spare_14_inv_0
+   Spares in use: 1 inv, 1 flop
+   Spares free: 27 tielo, 53 inv, 54 nand2, 54 nor2, 54 aoi21, 54 aoi22, 27 oai21, 27 oai22, 27 xor2, 26 flop, 27 tiehi, 4 config_flop
+   pin-order-1200-sync: PASS
+   MTBF sampler_1200_sync: 3 stages, resolution 653.9 + 640.6 ps, T_w of SDFHx1_ASAP7_75t_R, sampler 7.02e+12 years, chip 7.31e+10 years, chip at 1.2 x tau 3.82e+06 years, target met (required)
+   Handshake sampler_1200_sync: 5 core periods and 328.0 ps on the crossing paths, margin 507.0 ps to the acknowledge in the fourth cfg_clk cycle
+   mtbf-check-fault: PASS (the report without its third stage missed the target)
+   register-timing: PASS
+   register-timing-fault: PASS (8 request stages failed the sweep)
+
+The first run of ``make verify-1200-sync`` failed the flat timing, because
+the working build had written the revision's lane again without its
+extracted parasitics, and the MTBF check, whose figures were not yet
+committed. Both passed once the parasitics and the figures were there.
