@@ -1824,9 +1824,11 @@ synchronizer, whose MTBF at full register traffic is short at the measured
 τ: 1.4 years for one sampler of the 1.2 GHz grade or of the curve accuracy
 revision, and 186 years at 941 ps (see the third synchronizer stage of the
 1.2 GHz revision). Use the lengthened synchronizer for 1.2 GHz parts. The
-measured τ is a simulation of the kit's models, not a silicon figure, and
-the window counts only the side of the metastable point on which QN
-crosses VDD/2.
+measured τ is a simulation of the kit's models, not a silicon figure. Its
+model cards are written for an older revision of the compiled model, which
+ignores four of their parameters, the cells' parasitics were extracted at
+27 C, and the window counts only the side of the metastable point on which
+QN crosses VDD/2 (``runs/sync_1200.rst``).
 
 Every power figure of sign-off counts each SRAM twice, with its Liberty
 power on the workload and the stated figure on top (see the power of each

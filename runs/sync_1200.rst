@@ -23,6 +23,20 @@ tolerance 10^-7, Gear integration, a step cap of 0.25 ps, which moves clock
 to QN by under 0.3 ps against 0.1 ps), and the test now allows 0.1 τ. The far side of the metastable point never brought QN
 to VDD/2 (0.16 V at most), so that side adds no window.
 
+Some choices of the run bear on the figures. The deck generator drops each
+transistor's W, which the compiled model does not take, after checking that
+W equals nfin times 27 nm. Each run ramps the supply from zero and starts the
+transient without an operating point, since the operating point sometimes
+ended in NaN. The model cards are written for BSIM-CMG 107 and the compiled
+model is 111, which ignores four of their parameters (version, coremod,
+capmod, nseg), and the cells' parasitics are the kit's only extraction, at
+27 C. Below about 3 x 10^-17 s the points scatter by 1 to 2 ps, and a few
+sweep points that landed on the wrong side of the metastable point were left
+out. The curves are nearly, not exactly, log-linear: the slope drifts by
+about 1% a decade, and the fit over the deepest three decades gives the
+larger τ. Fitted from 10^-16 to 10^-13 s instead, τ is 2 to 4% lower
+(21.44 ps for the RVT rising edge).
+
 .. list-table::
    :header-rows: 1
 
