@@ -26,6 +26,13 @@ step() {
   fi
 }
 
+# Wait until another group has written its end mark
+wait_for_group() {
+  while [ ! -e "$out/group-$1.done" ]; do
+    sleep 5
+  done
+}
+
 # Check a sign-off verdict line, since --only ends in PARTIAL on success
 signoff_step() {
   local name=$1
@@ -60,8 +67,8 @@ group_functions() {
   done
 }
 
-# Flow of the closed and compact designs through placement, with their checks, and the constraints of every
-# level before routing
+# Flow of the closed design through placement, with its checks, and the constraints of its levels before
+# routing
 group_flow() {
   # Lane flow through placement, with its floorplan and constraint checks
   step place-lane make place-lane
@@ -81,19 +88,25 @@ group_flow() {
   step synth-sampler make synth-sampler placed-views
   signoff_step early-sampler signoff/sampler.toml --early build/sampler/synth.v -D views=placed_views --out "$out/early-sampler"
 
-  # Compact derivative: the lane's placement with its floorplan check and its spare pool, each shown failing on
-  # a damaged copy, and the constraints of both levels before routing
-  step place-lane_compact make place-lane_compact
-  step check-floorplan-fault-lane_compact make check-floorplan-fault-lane_compact
-  step spares-lane_compact make spare-check-placed
-  step spares-fault-lane_compact make spare-check-fault SPARE_FAULT_ODB=build/lane_compact/placed.odb
-  signoff_step early-lane_compact signoff/lane_compact.toml --early build/lane_compact/placed.def --out "$out/early-lane_compact"
+  # The compact top's synthesis and constraints before routing, on the compact lane's placed views, once the
+  # compact group has placed that lane and this group has written the closed filter's placed views
+  wait_for_group compact
   step synth-sampler_compact make synth-sampler_compact placed-views-lane_compact
   signoff_step early-sampler_compact signoff/sampler_compact.toml --early build/sampler_compact/synth.v -D views=placed_views \
     --out "$out/early-sampler_compact"
 
   # The revised lane's outline and pin comparison, shown failing on a moved pin
   step lef-check-fault make lef-check-fault LEF_FAULT_VIEW=build/lane/placed_views/lane.lef
+}
+
+# Compact derivative: the lane's placement with its floorplan check and its spare pool, each shown failing on a
+# damaged copy, and the lane's constraints before routing
+group_compact() {
+  step place-lane_compact make place-lane_compact
+  step check-floorplan-fault-lane_compact make check-floorplan-fault-lane_compact
+  step spares-lane_compact make spare-check-placed
+  step spares-fault-lane_compact make spare-check-fault SPARE_FAULT_ODB=build/lane_compact/placed.odb
+  signoff_step early-lane_compact signoff/lane_compact.toml --early build/lane_compact/placed.def --out "$out/early-lane_compact"
 }
 
 # 1.2 GHz grade: placement of both partitions with the lane's floorplan check shown failing on a damaged copy,
@@ -144,12 +157,13 @@ group_revision() {
   signoff_step early-lane_1200_eco signoff/lane_1200_eco.toml --early build/lane_1200_eco/synth.v --out "$out/early-lane_1200_eco"
 }
 
-# Run the five groups side by side, each writing its own transcript, and show each when it ends
-for group in models functions flow grade revision; do
-  "group_$group" > "$out/group-$group.txt" 2>&1 &
+# Run the six groups side by side, each writing its own transcript, and show each when it ends
+rm -f "$out"/group-*.done
+for group in models functions flow compact grade revision; do
+  { "group_$group"; touch "$out/group-$group.done"; } > "$out/group-$group.txt" 2>&1 &
 done
 wait
-for group in models functions flow grade revision; do
+for group in models functions flow compact grade revision; do
   echo
   echo "== group $group"
   cat "$out/group-$group.txt"
