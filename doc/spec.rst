@@ -1515,7 +1515,9 @@ flavor and data edge, a bisection finds the data-to-clock offset at which the
 flip-flop turns from the old to the new value, to 10^-18 s. The sweep then
 sets the data edge δ from that point, from 10^-17 s to 10^-10 s on both
 sides, and takes clock to QN at VDD/2. The fit t = a - τ ln δ runs over the
-widest stretch of three decades or more that lies within 0.1 τ of a line,
+deepest stretch of three decades that lies within 0.1 τ of a line, since the
+slope still drifts by about 1% a decade and the deepest stretch governs long
+resolution times,
 and T_w = e^((a - t0)/τ), where t0 is clock to QN far from the edge, so that
 an event resolves later than t0 + t with the probability that e^(-t/τ)
 gives. On the other side of the point, where the flip-flop keeps its old
