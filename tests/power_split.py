@@ -111,7 +111,7 @@ def drop_watts(path):
 def partition_levels(report, path):
     levels = {}
     for item in report.get("checks", {}).get("levels", {}).get("items", []):
-        match = re.match(r"build/signoff/(\S+)/report\.json says", item.get("text", ""))
+        match = re.match(r"(?:\S*/)?signoff/([^/\s]+)/report\.json says", item.get("text", ""))
         if not match:
             raise SplitError(f"{path}: unparsed levels item {item}")
         levels[item["name"]] = match.group(1)
