@@ -67,8 +67,48 @@ compact design. The compact lane's M6 straps are twice as wide as the closed
 lane's, which brings the compact top's own drop to 1.57% where the denser
 die dropped 2.45% with the closed lane's straps.
 The IR-drop budget of 3% per rail is split 2.4% for the top's mesh and 0.6%
-inside each partition. The SRAMs are taken at 3 mW each, which is an
-estimate, since their only Liberty view is typical.
+inside each partition. The drop figures take each SRAM at its Liberty power
+on the workload plus a stated 3 mW (3.4 mW at 833 ps), so at 5.3 mW at
+941 ps and about 6 mW at 833 ps, above the 3 mW of the requirements, and
+the power figures count each SRAM the same way. Both are estimates, since
+the SRAMs' only Liberty view is typical. The split at SS, in mW, from the
+release 1.5 run (specification, power of each level):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Lane: cells + SRAMs' Liberty + SRAMs stated
+     - Filter
+     - Top: own cells + partitions
+   * - closed
+     - 7.52 + 6.93 + 9.00 = 23.46
+     - 7.49
+     - 1.83 + 101.31 = 103.14
+   * - revised
+     - 7.51 + 6.93 + 9.00 = 23.45
+     - as closed
+     - 1.83 + 101.28 = 103.10
+   * - compact
+     - 7.92 + 6.95 + 9.00 = 23.87
+     - as closed
+     - 2.26 + 102.97 = 105.22
+   * - compact ECO
+     - 7.93 + 6.95 + 9.00 = 23.88
+     - as closed
+     - 2.26 + 103.01 = 105.26
+   * - 1.2 GHz grade
+     - 9.23 + 7.81 + 10.20 = 27.24
+     - 9.02
+     - 2.15 + 117.98 = 120.13
+   * - curve accuracy revision
+     - 9.07 + 7.80 + 10.20 = 27.08
+     - as grade
+     - 2.15 + 117.33 = 119.48
+   * - lengthened synchronizer
+     - as revision
+     - as grade
+     - 2.15 + 117.33 = 119.48
 
 Clocks and resets
 -----------------
@@ -423,7 +463,7 @@ links need no change.
      - as the interface document gives
      - one ``clk`` edge longer; a ``STATUS`` read returns the flags as they
        stood one ``clk`` edge earlier
-   * - power at SS, with each SRAM at 3 or 3.4 mW
+   * - power at SS, each SRAM at its Liberty power plus 3 or 3.4 mW
      - 105.3 mW
      - 120.1 mW
    * - static drop of the top's mesh, VDD

@@ -1769,6 +1769,140 @@ stages. The latency goal stays 23 edges, because no pixel path changes. The
 stage count set back to two in the built copy must fail the comparison of
 the routed netlist with the RTL.
 
+Power of each level
+-------------------
+
+Sign-off's power check adds the stated figure of each SRAM (3 mW at 941 ps,
+3.4 mW at 833 ps, from ``power.macro_mw`` in the lane's limits) to the power
+that the SRAM's Liberty view already gives on the workload (2.3 mW at
+941 ps, 2.6 mW at 833 ps). Every lane figure therefore counts each SRAM
+twice, and a top takes each partition with the total of the partition's own
+sign-off run. The static drop analysis takes the same powers, so it loads
+each SRAM with 5.3 mW at 941 ps and about 6 mW at 833 ps, above the 3 mW of
+the requirements, and every drop figure in this document rests on that. No
+configuration or limit was changed for it. The table splits each level's
+figure (``tests/power_split.py``, on the runs of release 1.5, mW at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off figure
+     - Standard cells
+     - SRAMs, Liberty
+     - SRAMs, stated
+     - Partitions, their own runs
+     - Each SRAM in the drop analysis
+   * - ``lane``
+     - 23.455
+     - 7.523
+     - 6.932
+     - 9.000 (3 x 3.00)
+     - none
+     - 5.30 to 5.32
+   * - ``filter``
+     - 7.494
+     - 7.494
+     - none
+     - none
+     - none
+     - none
+   * - ``sampler``
+     - 103.141
+     - 1.829
+     - none
+     - none
+     - 101.312 (1 x filter, 4 x lane)
+     - 5.30 to 5.32
+   * - ``lane_eco``
+     - 23.445
+     - 7.513
+     - 6.932
+     - 9.000 (3 x 3.00)
+     - none
+     - 5.30 to 5.32
+   * - ``sampler_eco``
+     - 103.103
+     - 1.828
+     - none
+     - none
+     - 101.275 (1 x filter, 4 x lane_eco)
+     - 5.30 to 5.32
+   * - ``lane_compact``
+     - 23.868
+     - 7.917
+     - 6.951
+     - 9.000 (3 x 3.00)
+     - none
+     - 5.30 to 5.35
+   * - ``sampler_compact``
+     - 105.220
+     - 2.256
+     - none
+     - none
+     - 102.965 (1 x filter, 4 x lane_compact)
+     - 5.30 to 5.35
+   * - ``lane_compact_eco``
+     - 23.878
+     - 7.927
+     - 6.951
+     - 9.000 (3 x 3.00)
+     - none
+     - 5.30 to 5.35
+   * - ``sampler_compact_eco``
+     - 105.263
+     - 2.256
+     - none
+     - none
+     - 103.007 (1 x filter, 4 x lane_compact_eco)
+     - 5.30 to 5.35
+   * - ``lane_1200``
+     - 27.240
+     - 9.233
+     - 7.806
+     - 10.200 (3 x 3.40)
+     - none
+     - 5.98 to 6.04
+   * - ``filter_1200``
+     - 9.022
+     - 9.022
+     - none
+     - none
+     - none
+     - none
+   * - ``sampler_1200``
+     - 120.126
+     - 2.146
+     - none
+     - none
+     - 117.981 (1 x filter_1200, 4 x lane_1200)
+     - 5.98 to 6.04
+   * - ``lane_1200_eco``
+     - 27.077
+     - 9.074
+     - 7.803
+     - 10.200 (3 x 3.40)
+     - none
+     - 5.98 to 6.04
+   * - ``sampler_1200_eco``
+     - 119.475
+     - 2.146
+     - none
+     - none
+     - 117.329 (1 x filter_1200, 4 x lane_1200_eco)
+     - 5.98 to 6.04
+   * - ``sampler_1200_sync``
+     - 119.476
+     - 2.146
+     - none
+     - none
+     - 117.329 (1 x filter_1200, 4 x lane_1200_eco)
+     - 5.98 to 6.04
+
+A top's own cells draw 1.8 to 2.3 mW, and the rest of its figure is its
+partitions' runs. Each lane's 27.1 to 27.2 mW at 833 ps is thus about 9 mW
+of cells and 18 mW of SRAMs.
+
 Known limits
 ------------
 

@@ -641,6 +641,18 @@ a working tree whose changes that commit then took in.
      - as the runs above
      - 0
      - 7,233, 49,047 (revision die)
+   * - release-1.5
+     - 4c6bcfc
+     - all fifteen
+     - ``make signoff`` with ``--release`` from a fresh clone, seven designs
+       to GDS, sign-off three levels at a time, own checks and hand-off
+     - 0 (as release 1.4, and +38.7 top of the lengthened synchronizer,
+       sign-off)
+     - 0
+     - as release 1.4, and +10.2 (FF)
+     - as the runs above
+     - 0
+     - 49,047 (lengthened top's die)
 
 
 Records
@@ -668,6 +680,6 @@ Records
 - ``power_split.rst``: the split of every level's sign-off power into cells,
   the SRAMs' Liberty power and the stated SRAM figure.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
-  release runs of releases 1.0 to 1.4.
+  release runs of releases 1.0 to 1.5.
 - ``own_checks.rst``: the project's own checks beyond sign-off.
 - ``function.rst``: benches, coverage and mutants.

@@ -1,6 +1,70 @@
 Sign-off runs
 =============
 
+Release 1.5 run
+---------------
+
+The release 1.5 run took commit 4c6bcfc from a fresh clone with an empty
+``build/`` and ran::
+
+    make -j3 signoff SIGNOFF_FLAGS=--release NUM_CORES=4
+
+It built the seven designs to GDS, the lengthened synchronizer by its
+metal-only ECO on the revision's routed top, ran ``signoff run --release``
+on all fifteen configurations, three at a time with each top after its lane,
+and the seven own-check targets. It ended with exit status 0 after 184.1
+minutes. CI trials of later commits loaded the machine during its first 21
+minutes, from its 34th to its 55th and from its 146th to its 170th, and
+``make handoff`` ran in the same clone from its 81st to its 138th minute.
+Under that load a lane's run took about 20 minutes and a top's about 40.
+Every final DEF was the same file as that of the working build folder, the
+lengthened top's included. The last lines of each report::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS lane_compact_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS filter_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS lane_1200_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_1200_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS sampler_1200_sync: 32 passed; not applicable: antenna, rebuilt
+
+``record`` passed at all fifteen. The fourteen earlier configurations'
+final DEFs are those of release 1.4's run, and every level's power split
+adds up (``runs/power_split.rst``). The new level's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Drop (VDD, VSS)
+     - Power
+   * - ``sampler_1200_sync``
+     - SIGNOFF PASS, 32 checks
+     - +38.7
+     - +10.2
+     - 1.81%, 1.80%
+     - 119.5 mW
+
+Its ``frozen`` check found 0 changes in the ports, pins, pin order, outline,
+clock tree, base layers and each layer from V4 to Pad, with 4 nets routed
+again, and its ``faults`` check caught the stage count set back to two.
+``make verify-1200-sync`` gave the MTBF table of ``runs/sync_1200.rst``
+from this run's layouts. ``make handoff`` passed in the same clone, with the
+seven sets read in fresh sessions (33 of 33 for each), both revision tables
+compared with ``tests/cases/curve_map_table.hex`` and the twelve budget runs
+passing, in 57 minutes beside the run's top sign-offs.
+
 Release 1.4 run
 ---------------
 
