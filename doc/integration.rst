@@ -146,13 +146,14 @@ Test
 ----
 
 Hold ``scan_en`` and ``test_mode`` low in functional operation. In test mode
-each reset follows its pin directly, and ``scan_en`` shifts the 23 chains.
+each reset pin drives its registers' synchronous reset directly, and ``scan_en`` shifts the 23 chains.
 Every flop, the reset synchronizers included, is a scan flop, and the ASAP7
 scan flop inverts, so a chain of n flops inverts the shifted data n times.
 In the compact and compact ECO designs the spare flip-flops are on the
 chains too (one in each cluster, 18 in each lane and 27 in the top), so
 their chains are longer than the closed design's by as many flops. Take the
-chain lengths from the netlist of the design that you integrate.
+chain lengths from the netlist of the design that you integrate. Scan shift writes the coefficient SRAMs.
+Load the coefficient table again after any scan operation.
 
 Software
 --------
@@ -163,7 +164,7 @@ then write the matrix and offsets, if the BT.2020 reset values do not suit,
 and ``COMMIT``. The table that the model generates is
 ``tests/cases/coefficient_table.hex``, and the curve accuracy revision takes
 its own table (see the curve accuracy revision below). A core reset keeps the SRAM contents,
-so you need not load them again after one.
+so you need not load them again after one. Scan shift does not keep them.
 
 Hand-off views
 --------------

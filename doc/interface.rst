@@ -99,7 +99,8 @@ Ports
      - out
      - 32
      - ``cfg_clk``
-     - read data, valid in the ``reg_ack`` cycle and held until the next read completes
+     - read data, valid in the ``reg_ack`` cycle and held until the next read completes or a configuration
+       reset clears it
    * - ``scan_en``
      - in
      - 1
@@ -485,8 +486,9 @@ to even, subnormals included. A result of zero or below gives +0. Every
 result lies below 8, so none overflows.
 
 The reference model evaluates ``y`` in double precision from the same
-coefficient word and rounds it to FP16 the same way. The lane result matches
-the model within 1 FP16 ULP.
+coefficient word and rounds it to FP16 the same way. With the delivered tables
+the lane result matches the model within 1 FP16 ULP at every input. Other words are evaluated exactly as
+above, and where the terms cancel or the result is small the truncation can leave it further from the model.
 
 Bilinear filter
 ~~~~~~~~~~~~~~~
@@ -496,7 +498,7 @@ With ``fu = frac_u`` and ``fv = frac_v``, the weights are the integers
 ``w3 = fu*fv``, which add up to 65536. Each of R, G and B is
 ``(w0*L0 + w1*L1 + w2*L2 + w3*L3) / 65536`` of the four lane results, rounded
 once to FP16 (to nearest, ties to even). The model computes the sum in double
-precision. Every channel of every pixel matches the model within 2 FP16 ULP,
+precision. With the delivered tables every channel of every pixel matches the model within 2 FP16 ULP,
 counted as the difference of the two 16-bit codes (all results are zero or
 positive). Alpha is 1.0.
 
@@ -519,8 +521,11 @@ sampler takes a quad and delivers a pixel at every edge.
 
 Latency is counted in rising edges of ``clk`` from the edge that takes a quad
 to the edge after which its pixel is first presented on ``pix_valid``, with
-``pix_ready`` held high. It is exactly 23 edges (``SAMPLER_LATENCY``). Of
-these, 14 are in the lane, counted from the lane's input pins to its output
+``pix_ready`` held high. It is exactly 23 edges (``SAMPLER_LATENCY``) when the output buffer is empty.
+Pixels that a stall left in the buffer stay there while quads arrive at full rate, and each adds one edge,
+up to 29 edges in all: ``advance`` stays high while at most four of the seven slots are full, and three more
+pixels arrive before the pipeline stops, so at most six wait behind the one on the port. Of the 23 edges,
+14 are in the lane, counted from the lane's input pins to its output
 pins (``LANE_LATENCY``), 8 in the filter and 1 in the output buffer.
 
 Stalls
@@ -545,15 +550,17 @@ after ``reg_ack``. For a read, ``reg_rdata`` holds the data in the ``reg_ack``
 cycle and keeps it until the next read completes. You can raise the next
 request in the cycle after you lower ``reg_req``. The block does not answer a
 request that falls before its acknowledge, and answers every request that is
-held exactly once.
+held exactly once. A request that falls at the edge at which ``reg_ack`` rises has been answered.
 
 A register read or write that needs no drain takes 4 ``cfg_clk`` cycles: a
 request raised in cycle c gets ``reg_ack`` in cycle c+4. A STATUS write takes
-at most 8, because it clears the flags in each lane in turn. A commit and a
-coefficient access take a few cycles more, plus the drain time. After you
+at most 8, because it clears the flags in each lane in turn. A commit or a
+coefficient access takes at most 11 cycles with ``pix_ready`` held high (a coefficient access at most 9),
+and longer by the time that ``pix_ready`` low holds quads in the lanes. After you
 withdraw a request, the block waits until the core's acknowledge has stayed
 low for three cycles before it takes the next one, so a request raised right
-after a withdrawn one takes at most 9 cycles. A request that you drop before its acknowledge is not answered, but its
+after a withdrawn one takes up to five cycles more than alone: at most 9 for an access without drain and
+13 for a ``STATUS`` write. A request that you drop before its acknowledge is not answered, but its
 action may already have been applied. These figures hold at every phase of
 ``cfg_clk`` against ``clk``, in the design with the three-stage request
 synchronizer as well.
@@ -652,8 +659,8 @@ request rises in the core, and stays low until the action is complete. The core 
 lane, performs the action, and releases ``tex_ready``. Quads taken before the
 drain are converted entirely with the old matrix or table, and quads taken
 after it entirely with the new one, so no pixel ever mixes the two. While
-``pix_ready`` stays low the drain cannot finish and the request waits; it
-completes once the pixels move again.
+``pix_ready`` low holds quads in the lanes, the drain cannot finish and the request waits. It completes once
+they have left the lanes, and quads held only in the filter and the output buffer do not delay it.
 
 The STATUS flags are set by traffic and cleared by a W1C write with no
 drain. If a flag is set and cleared at the same edge, it stays set.
@@ -667,8 +674,10 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
 Each is synchronized on both edges by two flip-flops clocked by its own clock,
-so each takes effect at the second rising edge of its clock after the pin
-changes. In ``test_mode`` the pin drives the reset directly.
+so each reaches its domain at the second rising edge of its clock after the pin
+changes, where it gates ``tex_ready`` or ``reg_ack``, and clears the registers at the third. In
+``test_mode`` the pin drives the registers' synchronous reset directly, so it acts at the first rising edge
+of its clock after the pin changes.
 
 .. list-table::
    :header-rows: 1
@@ -691,8 +700,8 @@ changes. In ``test_mode`` the pin drives the reset directly.
 
 The minimum low time is long enough for the synchronizers, for every pipeline
 stage, and for a handshake that was in flight to finish or to be abandoned
-on both sides. A core reset does not stop ``cfg_clk`` logic, and a
-configuration reset does not stop traffic.
+on both sides. Between two pulses the pin may be high for any time. A core reset does not stop ``cfg_clk``
+logic, and a configuration reset does not stop traffic.
 
 Transfers around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -705,11 +714,14 @@ pixel is delivered for it. ``pix_valid`` is low from the third edge after
 ``rst_n`` falls until the first pixel of a new quad arrives.
 
 ``reg_ack`` is low from the second rising edge of ``cfg_clk`` after
-``cfg_rst_n`` falls until the request that follows the reset has been served.
+``cfg_rst_n`` falls until the request that follows the reset has been served. ``reg_rdata`` reads 0 from
+the third edge after ``cfg_rst_n`` falls. At the second it may take the data of a held read whose
+``reg_ack`` the reset suppresses.
 A request held through a configuration reset is served once after the reset
 ends, with ``reg_ack`` after the sixth ``cfg_clk`` edge after ``cfg_rst_n``
 rises for an access that needs no drain, and after the eighth at most for a
-STATUS write. If ``cfg_rst_n`` falls while an action waits on the drain, the core
+STATUS write. A request raised after the k-th ``cfg_clk`` edge after ``cfg_rst_n`` rises gets ``reg_ack``
+after edge max(6, k + 4) if it needs no drain. If ``cfg_rst_n`` falls while an action waits on the drain, the core
 abandons the action. An action that had already been applied stays applied,
 and its acknowledge is dropped.
 

@@ -1668,10 +1668,10 @@ while those periods and the two crossing paths fit in one 5 ns cycle.
      - 6
      - 6
    * - request right after a withdrawn one
-     - at most 9
-     - 9
-     - 9
-     - 9
+     - at most 9 for an access without drain, 13 for a ``STATUS`` write
+     - 9 (access without drain; a ``STATUS`` write is not swept)
+     - 9 (the same)
+     - 9 (the same)
    * - ``reg_ack`` after ``cfg_rst_n`` rises, request held through the reset
      - after the sixth ``cfg_clk`` edge
      - sixth
