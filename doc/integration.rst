@@ -50,10 +50,46 @@ The block routes signals on M1 to M7, and M8 and M9 carry its power mesh.
 Leave the thermal and process monitor's 20 x 20 um keep-out free of your own
 wiring below M7. It is centred at one third of the width from the west edge
 and at half the height, and the block places and routes nothing on M1 to M6
-there. The sensor wiring may cross the block on M7 over the keep-out only.
-In the compact design the keep-out spans (91.142, 65.87) to (111.142, 85.87)
-um and lies inside the blocked corners of ``u_lane0`` and ``u_lane2``, and
-the pins stand at other positions along the same edges.
+and their cuts there. The sensor wiring may cross the block on M7 over the
+keep-out only, on the tracks that the table gives for the design. Each of
+these is free of the block's M7 shapes, with the layer's spacing, from the
+south edge to the north edge. M7 tracks lie at x = 0.016 + 0.064n um from
+the block's origin. Elsewhere over the keep-out's width M7 carries the
+block's VDD and VSS straps and some of its signal wires, which the abstract
+shows as they are. In the compact design the keep-out lies inside the
+blocked corners of ``u_lane0`` and ``u_lane2``, and the pins stand at other
+positions along the same edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Keep-out
+     - M7 tracks for the sensor wiring
+   * - ``closed``
+     - (104.858, 76.13) to (124.858, 96.13) um
+     - x = 104.912 to 106.000 um, 18 tracks
+   * - ``revised``
+     - (104.858, 76.13) to (124.858, 96.13) um
+     - x = 104.912 to 106.000 um, 18 tracks
+   * - ``compact``
+     - (91.142, 65.87) to (111.142, 85.87) um
+     - x = 104.336 to 107.024 um, 43 tracks
+   * - ``compact_eco``
+     - (91.142, 65.87) to (111.142, 85.87) um
+     - x = 104.336 to 107.024 um, 43 tracks
+   * - ``grade_1200``
+     - (94.382, 68.3) to (114.382, 88.3) um
+     - x = 107.920 to 109.264 um, 22 tracks
+   * - ``grade_1200_eco``
+     - (94.382, 68.3) to (114.382, 88.3) um
+     - x = 107.920 to 109.264 um, 22 tracks
+   * - ``grade_1200_sync``
+     - (94.382, 68.3) to (114.382, 88.3) um
+     - x = 107.920 to 109.264 um, 22 tracks
+
+The designs are named as their hand-off sets below. ``make handoff`` fails
+where a stated track is not free in the design's abstract.
 
 Supplies
 --------
@@ -169,15 +205,16 @@ so you need not load them again after one. Scan shift does not keep them.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of six designs from their final
+``make handoff`` collects the views of seven designs from their final
 layouts. The closed design goes into ``build/handoff/closed/LEVEL/``, the
 revised design, which is the closed design with the late change made to the
 lane, into ``build/handoff/revised/LEVEL/``, the compact design into
 ``build/handoff/compact/LEVEL/``, the compact ECO design into
 ``build/handoff/compact_eco/LEVEL/``, the 1.2 GHz grade into
-``build/handoff/grade_1200/LEVEL/`` and its curve accuracy revision into
-``build/handoff/grade_1200_eco/LEVEL/``, whose ``sampler`` folder also holds
-the coefficient table that software loads into it
+``build/handoff/grade_1200/LEVEL/``, its curve accuracy revision into
+``build/handoff/grade_1200_eco/LEVEL/`` and the revision with the lengthened
+synchronizer into ``build/handoff/grade_1200_sync/LEVEL/``. The ``sampler``
+folders of the last two also hold the coefficient table that software loads
 (``coefficient_table.hex``, a copy of ``tests/cases/curve_map_table.hex``). LEVEL is ``sampler`` for the block and
 ``lane`` or ``filter`` for a partition. Like the other targets, it first
 brings each final layout up to date. To take the layouts of a build folder as
@@ -198,6 +235,7 @@ down through the hierarchy and for work on a partition.
      - Compact ECO design
      - 1.2 GHz grade
      - Curve accuracy revision
+     - Lengthened synchronizer
    * - ``lane``
      - ``build/lane``, ``constraints/lane.sdc``
      - ``build/lane_eco``, ``constraints/lane_eco.sdc``
@@ -205,12 +243,14 @@ down through the hierarchy and for work on a partition.
      - ``build/lane_compact_eco``, ``constraints/lane_eco.sdc``
      - ``build/lane_1200``, ``constraints/lane_1200.sdc``
      - ``build/lane_1200_eco``, ``constraints/lane_1200.sdc``
+     - the same files as the curve accuracy revision
    * - ``filter``
      - ``build/filter``, ``constraints/filter.sdc``
      - the same files as the closed design
      - the same files as the closed design
      - the same files as the closed design
      - ``build/filter_1200``, ``constraints/filter_1200.sdc``
+     - the same files as the 1.2 GHz grade
      - the same files as the 1.2 GHz grade
    * - ``sampler``
      - ``build/sampler``, ``constraints/sampler.sdc``
@@ -219,6 +259,7 @@ down through the hierarchy and for work on a partition.
      - ``build/sampler_compact_eco``, ``constraints/sampler.sdc``
      - ``build/sampler_1200``, ``constraints/sampler_1200.sdc``
      - ``build/sampler_1200_eco``, ``constraints/sampler_1200.sdc``
+     - ``build/sampler_1200_sync``, ``constraints/sampler_1200.sdc``
 
 The revised top has the closed top's database, netlist and SPEF, because the
 top is not changed. Its GDS has the revised lane merged in, and its Liberty
@@ -239,7 +280,11 @@ names in every set.
    * - ``LEVEL.gds``
      - the final layout
    * - ``LEVEL.lef``
-     - the abstract, with the pins and the blocked layers
+     - the abstract: the pins, and every layer that the level uses blocked
+       over the outline, except in the keep-out (a lane's blocked corner),
+       which is open up to V6, and on M7 over the keep-out's width from the
+       south edge to the north edge. There it holds the level's own shapes
+       as they are, and the partitions' through their abstracts
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - the timing model at the SS, TT and FF corners
    * - ``LEVEL.v``
@@ -380,8 +425,15 @@ Checks
 
 ``make handoff`` ends by checking every set. Every file must be present and
 not empty, and each Liberty view of the top must have both clock pins and the
-arcs of the texel, pixel and register ports. Every view must then read in a
-fresh session of its own:
+arcs of the texel, pixel and register ports. The top's abstract must leave
+the keep-out, placed by the specification's rule from the abstract's own
+size, free of obstructions up to V6, must not cover M7 over the whole
+keep-out with one obstruction, and must leave the design's sensor tracks in
+the table above free from edge to edge (``flow/scripts/handoff_keepout.py``,
+which also lists every free M7 track over the keep-out). The step that
+writes an abstract stops where a cell or a shape up to V6, its own or a
+partition's, lies in the keep-out. Every view must then read in a fresh
+session of its own:
 
 .. list-table::
    :header-rows: 1
@@ -412,9 +464,8 @@ an input or to an output, setup at SS or hold at FF.
    * - Command
      - Checks
    * - ``make handoff-check HANDOFF_CHECK_DIR=folder``
-     - the same checks on a copy you received, with ``closed``,
-       ``revised`` and ``compact`` in the folder (``HANDOFF_SETS=compact``
-       for one set)
+     - the same checks on a copy you received, with the seven sets in the
+       folder (``HANDOFF_SETS=compact`` for one set)
    * - ``make handoff-budget BUDGET_BUILD=build/lane_eco``
      - the closed lane's budget SDC against ``final.v`` and ``final.spef`` of
        that build folder (``BUDGET_LEVEL=filter`` for the filter,
@@ -423,8 +474,13 @@ an input or to an output, setup at SS or hold at FF.
      - a damaged copy of the closed lane's views (a renamed port, a cut-off
        line, an unknown clock, a renamed SPEF net, a missing Liberty view, and
        a database and a GDS cut short), which must fail with each fault
-       named, and the closed top's GDS read with the revised lane, which must
-       fail
+       named, the closed top's GDS read with the revised lane, and the
+       keep-out check of the closed top's outline view, which blocks the
+       whole outline, which must each fail
+   * - ``make handoff-keepout-cases``
+     - the keep-out check on small cases in ``tests/cases``: an abstract with
+       the keep-out open passes, and the outline view, a stated track across
+       a supply strap and a design without stated tracks fail
    * - ``make handoff-budget-fault``
      - the closed lane's budget with 300 ps more outside for the texel
        inputs, which must fail

@@ -62,22 +62,27 @@ handoff-build-liberty = $(HANDOFF_LIBERTY_$(3)) $(HANDOFF_MACRO_LIBERTY_$(2)) \
 handoff-view = $(call partition-view,$(1),$(call view-corner,$(2)),$(call view-flow-corner,$(2)),$(3)/final.odb,extracted,$(3)/views,$(4),$(5))
 
 # Views of a routed top, which read the partitions' final views of the same corner in place of the slow ones
-# that the top's flow reads: $(call top-view,corner,top folder,lane folder,flow)
+# that the top's flow reads, and the partitions' hand-off abstracts, through which the top's abstract shows
+# their shapes in the keep-out: $(call top-view,corner,top folder,lane folder,flow)
 top-view = $(call handoff-view,sampler,$(1),$(2),$(4),\
-  $(3)/views/lane_$(call view-corner,$(1)).lib $(HANDOFF_BUILD)/filter/views/filter_$(call view-corner,$(1)).lib $(VIEW_INPUTS) constraints/sampler.sdc)
+  $(3)/views/lane_$(call view-corner,$(1)).lib $(HANDOFF_BUILD)/filter/views/filter_$(call view-corner,$(1)).lib \
+  $(3)/views/lane_handoff.lef $(HANDOFF_BUILD)/filter/views/filter_handoff.lef $(VIEW_INPUTS) constraints/sampler.sdc)
 $(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler,$(HANDOFF_BUILD)/lane,sampler))\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_eco,$(HANDOFF_BUILD)/lane_eco,sampler_eco))\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact,$(HANDOFF_BUILD)/lane_compact,sampler_compact))\
   $(eval $(call top-view,$(corner),$(HANDOFF_BUILD)/sampler_compact_eco,$(HANDOFF_BUILD)/lane_compact_eco,sampler_compact_eco))\
   $(eval $(call handoff-view,sampler,$(corner),$(HANDOFF_BUILD)/sampler_1200,sampler_1200,\
-    $(foreach partition,lane filter,$(HANDOFF_BUILD)/$(partition)_1200/views/$(partition)_$(call view-corner,$(corner)).lib) \
+    $(foreach partition,lane filter,$(HANDOFF_BUILD)/$(partition)_1200/views/$(partition)_$(call view-corner,$(corner)).lib \
+      $(HANDOFF_BUILD)/$(partition)_1200/views/$(partition)_handoff.lef) \
     $(VIEW_INPUTS) constraints/sampler_1200.sdc))\
   $(eval $(call handoff-view,sampler,$(corner),$(HANDOFF_BUILD)/sampler_1200_eco,sampler_1200_eco,\
-    $(foreach partition,lane_1200_eco/views/lane filter_1200/views/filter,$(HANDOFF_BUILD)/$(partition)_$(call view-corner,$(corner)).lib) \
+    $(foreach partition,lane_1200_eco/views/lane filter_1200/views/filter,$(HANDOFF_BUILD)/$(partition)_$(call view-corner,$(corner)).lib \
+      $(HANDOFF_BUILD)/$(partition)_handoff.lef) \
     $(VIEW_INPUTS) constraints/sampler_1200.sdc))\
   $(eval $(call handoff-view,sampler,$(corner),$(HANDOFF_BUILD)/sampler_1200_sync,sampler_1200_sync,\
-    $(foreach partition,lane_1200_eco/views/lane filter_1200/views/filter,$(HANDOFF_BUILD)/$(partition)_$(call view-corner,$(corner)).lib) \
+    $(foreach partition,lane_1200_eco/views/lane filter_1200/views/filter,$(HANDOFF_BUILD)/$(partition)_$(call view-corner,$(corner)).lib \
+      $(HANDOFF_BUILD)/$(partition)_handoff.lef) \
     $(VIEW_INPUTS) constraints/sampler_1200.sdc)))
 
 # Partition views of layouts taken as they stand, made from the final database where one is missing or older.
@@ -121,7 +126,7 @@ $(HANDOFF)/$(1)/$(2)/$(2).v: $(call handoff-source,$(1),$(2))/final.v
 $(HANDOFF)/$(1)/$(2)/$(2).spef: $(call handoff-source,$(1),$(2))/final.spef
 	$$(handoff-copy)
 
-$(HANDOFF)/$(1)/$(2)/$(2).lef: $(call handoff-source,$(1),$(2))/views/$(2).lef
+$(HANDOFF)/$(1)/$(2)/$(2).lef: $(call handoff-source,$(1),$(2))/views/$(2)_handoff.lef
 	$$(handoff-copy)
 
 $(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(call handoff-source,$(1),$(2))/views/$(2)_%.lib
@@ -225,6 +230,47 @@ define handoff-check
 	done
 endef
 
+# Keep-out of each set's top abstract against the specification's rule and the sensor tracks that the
+# integration notes give for the set, with a log of each: $(call handoff-keepout,folder of the sets,log folder)
+HANDOFF_KEEPOUT_SCRIPT := flow/scripts/handoff_keepout.py
+HANDOFF_NOTES := doc/integration.rst
+HANDOFF_SITE_LEF := $(word 2,$(CELL_LEF))
+HANDOFF_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+handoff-keepout-command = python3 $(HANDOFF_KEEPOUT_SCRIPT) --abstract $(1) --macro $(HANDOFF_TOP) --design $(2) \
+  --notes $(or $(3),$(HANDOFF_NOTES)) --tech-lef $(HANDOFF_TECH_LEF) --site-lef $(HANDOFF_SITE_LEF) --site asap7sc7p5t \
+  --tracks $(HANDOFF_TRACKS) --keepout-size $(KEEPOUT_SIZE)
+define handoff-keepout
+	@mkdir -p $(2)
+	@status=0; \
+	for set in $(HANDOFF_SETS); do \
+	  $(call handoff-keepout-command,$(1)/$$set/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef,$$set) > $(2)/$$set.txt 2>&1 || status=1; \
+	  cat $(2)/$$set.txt; \
+	done; \
+	exit $$status
+endef
+
+# The keep-out check on small cases: an abstract with the keep-out open passes, and the outline view and a
+# stated track across a supply strap fail, each with its message
+KEEPOUT_CASES := tests/cases/keepout_open.lef tests/cases/keepout_outline.lef tests/cases/keepout_notes.rst
+KEEPOUT_CASE_LOGS := $(BUILD)/keepout_cases
+.PHONY: handoff-keepout-cases
+handoff-keepout-cases: $(HANDOFF_KEEPOUT_SCRIPT) $(KEEPOUT_CASES)
+	mkdir -p $(KEEPOUT_CASE_LOGS)
+	$(call handoff-keepout-command,tests/cases/keepout_open.lef,case_open,tests/cases/keepout_notes.rst) \
+	  > $(KEEPOUT_CASE_LOGS)/open.txt; status=$$?; cat $(KEEPOUT_CASE_LOGS)/open.txt; exit $$status
+	grep -q '^Stated sensor tracks x = 12.048 to 13.008 um: 16 of 16 free across the block$$' $(KEEPOUT_CASE_LOGS)/open.txt
+	! $(call handoff-keepout-command,tests/cases/keepout_outline.lef,case_open,tests/cases/keepout_notes.rst) \
+	  > $(KEEPOUT_CASE_LOGS)/outline.txt; cat $(KEEPOUT_CASE_LOGS)/outline.txt
+	grep -q '^FAIL: obstruction on M1 at 0.000 0.000 64.800 32.400 overlaps the keep-out$$' $(KEEPOUT_CASE_LOGS)/outline.txt
+	grep -q '^FAIL: one M7 obstruction, 0.000 0.000 64.800 32.400, covers the whole keep-out$$' $(KEEPOUT_CASE_LOGS)/outline.txt
+	! $(call handoff-keepout-command,tests/cases/keepout_open.lef,case_strap,tests/cases/keepout_notes.rst) \
+	  > $(KEEPOUT_CASE_LOGS)/strap.txt; cat $(KEEPOUT_CASE_LOGS)/strap.txt
+	grep -q '^FAIL: stated sensor track x = 19.984 um is not free across the block on M7$$' $(KEEPOUT_CASE_LOGS)/strap.txt
+	! $(call handoff-keepout-command,tests/cases/keepout_open.lef,case_missing,tests/cases/keepout_notes.rst) \
+	  > $(KEEPOUT_CASE_LOGS)/missing.txt; cat $(KEEPOUT_CASE_LOGS)/missing.txt
+	grep -q '^FAIL: the integration notes give no sensor tracks for case_missing$$' $(KEEPOUT_CASE_LOGS)/missing.txt
+	@echo "$@: PASS (the open case passed, and the outline view, a track across a strap and a missing row failed)"
+
 # Read each view in fresh sessions of the open timer, each abstract in one of the open database, each
 # database in one of the router and each GDS in one of the layout viewer:
 # $(call handoff-read,folder,levels,logs,more options)
@@ -254,6 +300,7 @@ HANDOFF_BUDGET_FOLDERS := $(addprefix $(HANDOFF_BUILD)/,lane lane_eco lane_compa
 .PHONY: handoff handoff-check handoff-fault handoff-budget handoff-budget-fault
 handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/final.v) $(HANDOFF_BUDGET_FOLDERS:%=%/final.spef)
 	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF)/%))
+	$(call handoff-keepout,$(HANDOFF),$(HANDOFF_LOGS)/keepout)
 	$(call handoff-read,$(HANDOFF)/closed,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/closed)
 	$(call handoff-read,$(HANDOFF)/revised,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/revised)
 	$(call handoff-read,$(HANDOFF)/compact,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/read/compact)
@@ -279,15 +326,17 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) $(HANDOFF_BUDGET_FOLDERS:%=%/f
 
 # Check a hand-off folder without building it
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
-handoff-check: $(HANDOFF_READ_SCRIPTS)
+handoff-check: $(HANDOFF_READ_SCRIPTS) $(HANDOFF_KEEPOUT_SCRIPT)
 	$(call handoff-check,$(HANDOFF_SETS:%=$(HANDOFF_CHECK_DIR)/%))
+	$(call handoff-keepout,$(HANDOFF_CHECK_DIR),$(HANDOFF_LOGS)/check/keepout)
 	@for set in $(HANDOFF_SETS); do \
 	  $(call handoff-read,$(HANDOFF_CHECK_DIR)/$$set,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/check/$$set) || exit 1; \
 	done
 	@echo "$@: PASS"
 
 # Show that the read check fails on a damaged copy of the closed lane's views, with each fault named, and on
-# a top whose GDS carries the other lane, and that the constraints generator stops on a bound it cannot lift
+# a top whose GDS carries the other lane, that the constraints generator stops on a bound it cannot lift, and
+# that the keep-out check fails on the closed top's outline view, which blocks the whole outline
 HANDOFF_DAMAGED := $(HANDOFF_LOGS)/damaged
 define handoff-reported
 	@grep -qF -- "$(1)" $(HANDOFF_DAMAGED)/$(2) || { echo "$@: FAIL ($(1) not reported)"; exit 1; }
@@ -296,7 +345,8 @@ endef
 handoff-fault: $(filter $(HANDOFF)/closed/% $(HANDOFF)/revised/lane/%,$(HANDOFF_FILES)) $(HANDOFF_READ_SCRIPTS) \
                $(HANDOFF_LOGS)/closed/lane/arrival_slow.txt $(HANDOFF_LOGS)/closed/lane/arrival_fast.txt \
                $(call handoff-source,closed,lane)/final.odb flow/scripts/handoff_sdc.tcl \
-               tests/cases/handoff_bad_views.py tests/cases/handoff_bad_unset.sdc
+               tests/cases/handoff_bad_views.py tests/cases/handoff_bad_unset.sdc \
+               $(HANDOFF_BUILD)/sampler/views/sampler.lef $(HANDOFF_KEEPOUT_SCRIPT)
 	rm -rf $(HANDOFF_DAMAGED)
 	mkdir -p $(HANDOFF_DAMAGED)/mixed
 	cp -r $(HANDOFF)/closed/lane $(HANDOFF_DAMAGED)/lane
@@ -323,7 +373,11 @@ handoff-fault: $(filter $(HANDOFF)/closed/% $(HANDOFF)/revised/lane/%,$(HANDOFF_
 	  HANDOFF_SLOW_ARRIVALS=$(HANDOFF_LOGS)/closed/lane/arrival_slow.txt HANDOFF_FAST_ARRIVALS=$(HANDOFF_LOGS)/closed/lane/arrival_fast.txt \
 	  $(call run-router,flow/scripts/handoff_sdc.tcl,$(HANDOFF_DAMAGED)/unset.txt)
 	$(call handoff-reported,no such exception,unset.txt)
-	@echo "$@: PASS (the damaged views failed the read check)"
+	@echo "Checking the closed top's outline view against the keep-out, which must fail"
+	! $(call handoff-keepout-command,$(HANDOFF_BUILD)/sampler/views/sampler.lef,closed) | tee $(HANDOFF_DAMAGED)/keepout.txt
+	$(call handoff-reported,FAIL: obstruction on M1 at 0.000 0.000,keepout.txt)
+	$(call handoff-reported,covers the whole keep-out,keepout.txt)
+	@echo "$@: PASS (the damaged views failed the read check, and the outline view the keep-out check)"
 
 # Time a partition's budget SDC from a set of the hand-off against the final netlist and parasitics of a build
 # folder, such as a revised layout: make handoff-budget BUDGET_BUILD=build/lane_eco

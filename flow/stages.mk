@@ -28,8 +28,8 @@ level-settings = $(BUILD)/$(1)/objects/asap7/$(1)/base/vars.tcl
 VIEW_CORNERS := slow:WC typical:TC fast:BC
 view-corner = $(word 1,$(subst :, ,$(1)))
 view-flow-corner = $(word 2,$(subst :, ,$(1)))
-partition-view-files = $(2)/$(1)_$(3).lib $(if $(filter slow,$(3)),$(2)/$(1).lef)
-VIEW_INPUTS := flow/sampler/abstract.tcl
+partition-view-files = $(2)/$(1)_$(3).lib $(if $(filter slow,$(3)),$(2)/$(1).lef $(2)/$(1)_handoff.lef)
+VIEW_INPUTS := flow/sampler/abstract.tcl flow/scripts/open_abstract.tcl
 views-newer = ( for view in $(1); do test -s $$view && test -z "$$(find $(2) -newer $$view)" || exit 1; done )
 partition-view = $(call partition-view-rules,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)),$(strip $(8)))
 define partition-view-rules
@@ -40,8 +40,9 @@ $(6)/$(1)_$(2).stamp: $(4) $(8) \
 	$$($(or $(7),$(1))_FLOW) WORK_HOME=$(abspath $(6)/..) CORNER=$(3) CORNERS= run \
 	  RUN_SCRIPT=$(CURDIR)/flow/sampler/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(5)_$(2) \
 	  ABSTRACT_CORNER=$(2) ABSTRACT_DB=$(abspath $(4)) ABSTRACT_PARASITICS=$(5) ABSTRACT_DIR=$(abspath $(6)) \
-	  ABSTRACT_LEF=$(if $(filter slow,$(2)),1,0) $(if $(filter %.lib,$(8)),ADDITIONAL_LIBS='$(abspath $(filter %.lib,$(8)))')
-	test -s $(6)/$(1)_$(2).lib $(if $(filter slow,$(2)),&& test -s $(6)/$(1).lef)
+	  ABSTRACT_LEF=$(if $(filter slow,$(2)),1,0) $(if $(filter %.lib,$(8)),ADDITIONAL_LIBS='$(abspath $(filter %.lib,$(8)))') \
+	  ABSTRACT_PARTITION_LEFS='$(abspath $(filter %_handoff.lef,$(8)))'
+	test -s $(6)/$(1)_$(2).lib $(if $(filter slow,$(2)),&& test -s $(6)/$(1).lef && test -s $(6)/$(1)_handoff.lef)
 	touch $$@
 
 $(call partition-view-files,$(1),$(6),$(2)): $(6)/$(1)_$(2).stamp ;

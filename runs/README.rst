@@ -617,6 +617,28 @@ a working tree whose changes that commit then took in.
      - 0
      - 0
      - 49,047 (die)
+   * - abstract-1
+     - 7ae4b1f
+     - seven tops
+     - keep-out check of the tops' abstracts as released, on a working build
+       whose layouts equal a clean clone's of that commit
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+   * - abstract-2
+     - 6262ee0 (before)
+     - every level
+     - abstract step with the keep-out open up to V6 and M7 shown as used;
+       views sessions and ``make handoff``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
    * - release-1.3
      - 9b2552e
      - all twelve
@@ -677,6 +699,8 @@ Records
   the grade from its map to sign-off.
 - ``sync_1200.rst``: runs sync-1 to -4, the third stage of the revision's
   request synchronizer from the flip-flop's characterization to sign-off.
+- ``keepout_abstract.rst``: runs abstract-1 and -2, the hand-off abstracts
+  against the thermal monitor's keep-out.
 - ``power_split.rst``: the split of every level's sign-off power into cells,
   the SRAMs' Liberty power and the stated SRAM figure.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the

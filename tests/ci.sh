@@ -48,8 +48,9 @@ step grade-source make grade-source
 step accuracy-source make accuracy-source
 step sync-source make sync-source
 
-# Reference model and the benches of the closed design
+# Reference model and the benches of the closed design, and the hand-off keep-out check on its cases
 group_models() {
+  step keepout-cases make handoff-keepout-cases
   step model python3 model/test_model.py
   step model-eco python3 build/eco/src/model/test_model.py
   for level in lane filter sampler; do

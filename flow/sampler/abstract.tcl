@@ -57,8 +57,14 @@ write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib.
 put_view $views/${design}_$corner.lib
 
 # Write the outline in the one session that the rules name for it, so that no other corner rewrites it
-# while a top reads it
+# while a top reads it. The outline view, which a top's flow reads, blocks the whole outline on every layer
+# that the level uses, so that the top routes over a partition only above it. The hand-off abstract opens
+# the floorplan's keep-out regions and shows the level's own shapes there, reading the hand-off abstracts
+# of the partitions that reach into them.
 if {$::env(ABSTRACT_LEF)} {
+  source [file join [file dirname [info script]] .. scripts open_abstract.tcl]
   write_abstract_lef -bloat_occupied_layers $views/$design.lef.new
+  write_open_abstract $views/$design.lef.new $views/${design}_handoff.lef.new $::env(ABSTRACT_PARTITION_LEFS)
   put_view $views/$design.lef
+  put_view $views/${design}_handoff.lef
 }
