@@ -271,6 +271,19 @@ handoff-keepout-cases: $(HANDOFF_KEEPOUT_SCRIPT) $(KEEPOUT_CASES)
 	grep -q '^FAIL: the integration notes give no sensor tracks for case_missing$$' $(KEEPOUT_CASE_LOGS)/missing.txt
 	@echo "$@: PASS (the open case passed, and the outline view, a track across a strap and a missing row failed)"
 
+# Pictures of the tops' hand-off abstracts around the keep-out, one for each outline:
+# make abstract-pictures (the klayout module comes from PYTHON_EXE)
+ABSTRACT_PICTURE_SETS := closed:sampler compact:sampler_compact grade_1200_sync:sampler_1200_sync
+ABSTRACT_PICTURES := $(foreach pair,$(ABSTRACT_PICTURE_SETS),runs/$(lastword $(subst :, ,$(pair)))/abstract.png)
+.PHONY: abstract-pictures
+abstract-pictures: $(ABSTRACT_PICTURES)
+$(foreach pair,$(ABSTRACT_PICTURE_SETS),$(eval \
+runs/$(lastword $(subst :, ,$(pair)))/abstract.png: $(HANDOFF)/$(firstword $(subst :, ,$(pair)))/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef \
+    flow/scripts/picture_abstract.py $(HANDOFF_KEEPOUT_SCRIPT) $(HANDOFF_NOTES) ; \
+	QT_QPA_PLATFORM=offscreen $$(PYTHON_EXE) flow/scripts/picture_abstract.py --abstract $$< --macro $(HANDOFF_TOP) \
+	  --design $(firstword $(subst :, ,$(pair))) --notes $(HANDOFF_NOTES) --tech-lef $(HANDOFF_TECH_LEF) \
+	  --site-lef $(HANDOFF_SITE_LEF) --site asap7sc7p5t --keepout-size $$(KEEPOUT_SIZE) --output $$@))
+
 # Read each view in fresh sessions of the open timer, each abstract in one of the open database, each
 # database in one of the router and each GDS in one of the layout viewer:
 # $(call handoff-read,folder,levels,logs,more options)

@@ -101,6 +101,17 @@ lanes that reach into the keep-out through those (all four in the closed top,
 the two west lanes in the compact and grade tops), with no obstruction in
 the keep-out.
 
+.. image:: sampler_1200_sync/abstract.png
+   :width: 240
+
+``make abstract-pictures`` draws the abstracts of the closed, compact and
+lengthened synchronizer tops (``runs/sampler/abstract.png``,
+``runs/sampler_compact/abstract.png``, ``runs/sampler_1200_sync/abstract.png``)
+over the keep-out's column: M1's obstructions in grey with the keep-out
+(red) open, M7's in blue with the two strap pairs running the full height
+and the signal wires near the north and south edges, and the stated sensor
+tracks in green.
+
 The sensor tracks are those that this layout leaves free; no constraint
 reserves them. A layout run that routes a top signal across them makes
 ``make handoff`` fail until the integration notes name other tracks.
