@@ -675,6 +675,18 @@ a working tree whose changes that commit then took in.
      - as the runs above
      - 0
      - 49,047 (lengthened top's die)
+   * - release-1.6
+     - 32ffc07
+     - all fifteen
+     - ``make signoff`` with ``--release`` from a fresh clone, the same seven
+       designs to GDS, sign-off three levels at a time, own checks and
+       hand-off with the open abstracts
+     - 0 (as release 1.5)
+     - 0
+     - as release 1.5
+     - as the runs above
+     - 0
+     - as release 1.5
 
 
 Records
@@ -704,6 +716,6 @@ Records
 - ``power_split.rst``: the split of every level's sign-off power into cells,
   the SRAMs' Liberty power and the stated SRAM figure.
 - ``signoff.rst``: the whole sign-off runs of every level, run clean-1 and the
-  release runs of releases 1.0 to 1.5.
+  release runs of releases 1.0 to 1.6.
 - ``own_checks.rst``: the project's own checks beyond sign-off.
 - ``function.rst``: benches, coverage and mutants.

@@ -112,6 +112,10 @@ over the keep-out's column: M1's obstructions in grey with the keep-out
 and the signal wires near the north and south edges, and the stated sensor
 tracks in green.
 
+The release 1.6 run (``runs/signoff.rst``) built the same layouts from a
+fresh clone of commit 32ffc07, and its ``make handoff`` wrote the same seven
+top abstracts, byte for byte, and passed the keep-out check on all seven.
+
 The sensor tracks are those that this layout leaves free; no constraint
 reserves them. A layout run that routes a top signal across them makes
 ``make handoff`` fail until the integration notes name other tracks.

@@ -1,6 +1,48 @@
 Sign-off runs
 =============
 
+Release 1.6 run
+---------------
+
+The release 1.6 run took commit 32ffc07 from a fresh clone with an empty
+``build/`` and ran::
+
+    make -j3 signoff SIGNOFF_FLAGS=--release NUM_CORES=4
+
+It built the seven designs to GDS, ran ``signoff run --release`` on all
+fifteen configurations, three at a time with each top after its lane, and
+the seven own-check targets. It ended with exit status 0 after 233.5
+minutes. A CI trial of the same commit loaded the machine from its 5th to
+its 46th minute, a hand-off and its damaged-input run in the working build
+during its first 34, and ``make handoff`` ran in the same clone from its 48th to
+its 111th minute. Every final DEF was the same file as that of a clean
+build of commit 7ae4b1f, whose flow inputs are release 1.5's, and the figures
+of every level are release 1.5's. The last lines of each report::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS filter: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS lane_compact_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_compact_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS lane_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS filter_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sampler_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS lane_1200_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sampler_1200_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS sampler_1200_sync: 32 passed; not applicable: antenna, rebuilt
+
+``record`` passed at all fifteen. ``make handoff`` passed in the same clone
+(62.8 minutes): the keep-out check passed on the seven sets' top abstracts,
+with the sensor tracks of the integration notes free (18, 43 and 22 tracks),
+each set was read in fresh sessions (33 of 33 for each), both revision
+tables compared with ``tests/cases/curve_map_table.hex``, and the twelve
+budget runs passed. Each hand-off abstract was the same file as that of the
+working build (``runs/keepout_abstract.rst``).
+
 Release 1.5 run
 ---------------
 
