@@ -52,7 +52,6 @@ step sync-source make sync-source
 group_models() {
   step keepout-cases make handoff-keepout-cases
   step model python3 model/test_model.py
-  step model-eco python3 build/eco/src/model/test_model.py
   for level in lane filter sampler; do
     signoff_step "function-$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/function-$level"
   done
@@ -139,11 +138,13 @@ group_grade() {
     && cmp build/ci/sampler_1200_power.toml signoff/sampler_1200_power.toml'
 }
 
-# Curve accuracy revision of the grade: its model checks, the table's accuracy over both curves with the
+# The revised model's checks, which balance the groups' times, and the curve accuracy revision of the grade:
+# its model checks, the table's accuracy over both curves with the
 # damaged table, the revised lane's bench with coverage and mutants, two runs of the revised sampler bench that
 # read ID and convert through the new map, with the old ID shown failing, the register run of the sampler bench
 # through the lengthened request synchronizer, and the lane's constraints on its synthesized netlist
 group_revision() {
+  step model-eco python3 build/eco/src/model/test_model.py
   step model-accuracy python3 build/accuracy/src/model/test_model.py
   step accuracy-check make accuracy-check
   step accuracy-check-fault make accuracy-check-fault
